@@ -1,0 +1,88 @@
+kind = "block"
+kit = "asap7"
+cells = 34000
+
+[timing]
+max_delay_ns = 0.889
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "aclk"
+modes = ["func"]
+period_ns = 1.778
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = "prod_*"
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "clu_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "step_*"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "trace_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[[goal]]
+figure = "bench_sustained_permille"
+min = 625
+
+[[goal]]
+figure = "bench_record_latency_cycles"
+max = 16
+
+[[goal]]
+figure = "bench_barrier_latency_cycles"
+max = 22
