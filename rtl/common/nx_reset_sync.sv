@@ -8,7 +8,7 @@ module nx_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // both stages sample the raw port level, so assertion is seen two cycles late
+  // assertion passes both stages too, so clk must run while rst_n is low
   always_ff @(posedge clk) begin
     first_stage <= reset_n_in;
     second_stage <= first_stage;
