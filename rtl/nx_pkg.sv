@@ -1,7 +1,7 @@
 package nx_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int SLICES = 8;
   localparam int PORTS = 8;
   localparam int PRODUCERS = 8;
