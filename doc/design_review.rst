@@ -1,0 +1,188 @@
+========================
+Mooneye-NX design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Each row below is a fault shown by such a case,
+with the change made to the plan and the run that covers it. Rows R15 to R17
+were found later from the plan and were handled in the same way. The covering
+runs are planned, and none of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The slice input was a single register, so each link had one credit.
+       On a loop of four to five cycles a slice received at most one record
+       every four cycles, 4.1 entries per cycle or 516 per mille against 625.
+     - serious
+     - Eight-record FIFO behind each link, eight link credits after reset,
+       loop length derived in the plan.
+     - +test=workload (planned), and the FIFO overrun check in +test=credits
+       (planned)
+   * - R2
+     - Lanes requested banks without regard to credit, and the credit count
+       sat in the cluster port three stages after the grant. With credits
+       returned after 12 to 20 cycles, words reached a port that had no
+       credit, so entries were lost or the cluster was overrun.
+     - serious
+     - Credit reserved at the grant by counters beside the bank arbiters,
+       clu_credit registered at the pin, twelve credits per port for the
+       nine-cycle loop.
+     - +test=credits (planned), with slow and irregular returns, no overrun
+       at the cluster and no lost entry
+   * - R3
+     - A word dropped for a double-bit error gave no beat, so its reserved
+       credit never came back. Once a port had lost all its credits this way,
+       its lane stopped, and behind it the bucket, the link, the producers
+       and the barrier.
+     - serious
+     - A dropped word returns its credit inside the slice.
+     - +test=secded (planned), with more dropped words on one port than it
+       has credits, then traffic and a step that must complete
+   * - R4
+     - The slice counted SEC-DED errors but had no path to the top, so the
+       counts could not be read over AXI4-Lite, and the slice's pins freeze
+       with its outline.
+     - serious
+     - Register bus with read data and ready from each slice, and LANES in
+       the ID register.
+     - +test=secded (planned), reading the counts of every slice after
+       injection
+   * - R5
+     - In the sustained workload a lane lost about two cycles per record to
+       the bucket read and dispatch, 1.5 to bank collisions at the start of a
+       list and more to credit stalls, for 589 to 690 per mille, at or below
+       625.
+     - serious
+     - Next-record register in each lane, the credit fix of R2, and a budget
+       of 11.5 lane cycles per record (about 720 per mille) in the plan.
+     - +test=workload (planned), and the model check of the slice pipeline
+       for deadlock and order (planned)
+   * - R6
+     - With empty queues a 32-entry record has its last beat at about cycle
+       25, and a marker right behind it gives step_done at about cycle 28, so
+       the 16 and 22 cycle bounds could not be met if read to the last entry.
+     - serious
+     - Record latency measured to the first beat, barrier latency measured
+       with every earlier record delivered, and the long-record case
+       reported apart.
+     - +test=latency (planned)
+   * - R7
+     - A toggle handshake between aclk and clk misfired on a reset of one
+       side. An AXI4-Lite reset made the core write zero to address 0, and a
+       core reset replayed the last access.
+     - serious
+     - Four-phase level handshake whose idle state is the reset state of both
+       sides, completed by the fix of R15.
+     - +test=axi_reset and +test=core_reset (planned), each after an odd and
+       an even number of accesses, with an access in the first cycle after
+       the reset
+   * - R8
+     - A core reset alone in mid-traffic put each credit counter back to its
+       reset value while beats were outstanding, so their late credits
+       overran it, and producers whose markers came before the reset waited
+       for step_done for good.
+     - serious
+     - A core reset abandons the step and ignores credit returns, a counter
+       saturates at twelve with a sticky error, and the integration notes
+       require the clusters to be reset with the core domain.
+     - +test=core_reset (planned), with the cluster model running through the
+       reset and a full step after it
+   * - R9
+     - A single column of list banks is LANES x 42 um tall, 168 um of 174 at
+       LANES 4 and 210 um at LANES 5 against an outline of about 186 um, so
+       an accepted LANES value had no floorplan.
+     - serious
+     - Two facing columns of at most three banks, outline height the larger
+       of the area rule and the taller column with halos and port bands, fit
+       checked at LANES 3, 4 and 5.
+     - floorplan run at each LANES value before RTL freeze (planned), and the
+       floorplan target check in CI (planned)
+   * - R10
+     - The link and the register bus were budgeted 450 ps on each side of the
+       slice pin, 900 ps in an 889 ps cycle before uncertainty and OCV on the
+       unshared clock. Each level would pass alone and the flat path fail.
+     - serious
+     - 550 ps at the top and 250 ps in the slice, at most 822 ps together,
+       link flops at the slice pins, minimum delays budgeted for hold.
+     - flat timing across the hierarchy at SS and FF (planned)
+   * - R11
+     - Clock insertion to the farthest slice, about 340 to 400 ps at SS,
+       against output budgets counted from the clock port left step_done and
+       the cluster ports short.
+     - serious
+     - Port budgets counted from the mean clock arrival at the port
+       registers, insertion delay at most 400 ps at SS, port registers of
+       every slice and the spine within the sign-off skew limit.
+     - clock and slack checks of sign-off at both levels, and flat timing
+       (planned)
+   * - R12
+     - The small aclk tree arrived 300 ps before the clk registers, which
+       cost about 500 hold buffers and 340 ps of the clk to aclk read path.
+     - minor
+     - The aclk registers get the insertion target of the spine's clk
+       registers.
+     - flat timing at SS and FF on the clk to aclk paths (planned)
+   * - R13
+     - The skipped-step count of revision b0 had no rule for a clearing read
+       in the cycle of an increment, and an AXI4-Lite reset after the core
+       had served a read lost the count.
+     - minor
+     - A clear in the cycle of an increment leaves one. The interface states
+       that after such a reset the count stays cleared and the data is lost.
+     - +test=steps and +test=axi_reset in revision b0 (planned)
+   * - R14
+     - The list layout depends on LANES, which software could not read, and
+       the 12-bit count allowed more words than a list memory holds.
+     - minor
+     - LANES in the ID register, and the count limit and wrap rule in the
+       interface.
+     - +test=steps (planned), reading the ID register and sending a record
+       at the count limit
+   * - R15
+     - After an AXI4-Lite reset a new access could take the response of the
+       abandoned one. A read of a list word waits on a slice's register bus,
+       aresetn pulses and drops the request, and the next access raises it
+       again while the core still serves the old read, whose acknowledge is
+       then taken as the new answer. A core reset too short for aclk to
+       sample cleared the acknowledge under a high request, and the core
+       performed the access a second time.
+     - serious
+     - The core reports busy, and after its own reset the AXI4-Lite side
+       starts no request until the core is idle with its acknowledge low.
+       After a core reset the core ignores a request until it has seen it
+       low, and the core reset lasts at least 16 cycles.
+     - +test=axi_reset (planned), with aresetn while a list-word read waits
+       and a new access in the first cycle after, and +test=core_reset
+       (planned), with a one-cycle rst_n pulse under a pending request
+   * - R16
+     - The spine and the slices were in reset in different cycles. With the
+       slice reset two cycles behind the spine's, a one-cycle reset let the
+       credits of records that left the slice FIFO after the spine's reset
+       raise the link counter above eight, and a later burst overran the
+       eight-record FIFO. At release, a record taken in the spine's first
+       active cycle could reach a slice still in reset.
+     - serious
+     - The spine's copy of the core reset passes as many register stages as
+       the slices' copies, so all leave reset in one cycle, and the reset is
+       stretched to at least 16 cycles.
+     - +test=core_reset (planned), with one-cycle rst_n pulses in
+       mid-traffic and records offered in the first cycle after, and the FIFO
+       overrun check in +test=credits (planned)
+   * - R17
+     - The skew between the clk and aclk ports was neither bounded nor part
+       of timing. An aclk arriving 30 ps late breaks a clk to aclk hold path
+       closed at zero slack.
+     - serious
+     - The integration notes bound the port skew at 5 ps, and the
+       constraints add it to the setup and hold uncertainty of every path
+       between clk and aclk.
+     - flat timing at SS and FF on the clk to aclk paths with the added
+       uncertainty (planned)

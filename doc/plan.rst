@@ -1,0 +1,766 @@
+=======================
+Mooneye-NX net exchange
+=======================
+
+The net exchange carries value changes between the logic-processor clusters of
+one die half of the emulation chip. During a step, each cluster sends one
+record for every net it drives whose value changed. The record names the
+destination cluster, the start and length of the net's fan-out list, and the
+new 32-bit value. The exchange routes the record to the slice that serves the
+destination cluster, walks the list there, and delivers the value with up to
+two list entries per beat on the cluster's port. Each producer closes its part
+of the step with an end-of-step marker. When all eight markers are in and
+every record of the step has been delivered, the exchange pulses step_done. A
+step that carried no record is reported at once with step_skipped.
+
+One instance serves 64 clusters from eight producer ports. It is built on two
+levels in ASAP7 at 1.125 GHz (889 ps): the top, nx_exchange, and eight
+instances of the hardened partition nx_slice, each of which serves eight
+clusters. Port and register behaviour is specified in *Mooneye-NX interface*,
+and the rules for the surrounding chip are given in *Mooneye-NX integration
+notes*.
+
+Parameters
+==========
+
+The parameters are defined in the package nx_pkg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - LANES
+     - 5 (legal 3 to 5)
+     - fan-out lanes and list banks in each slice
+   * - SLICES
+     - 8
+     - slices in the exchange
+   * - PORTS
+     - 8
+     - cluster ports in each slice
+   * - PRODUCERS
+     - 8
+     - producer ports of the exchange
+
+LANES is the only size that may change. It may be set from 3 to 5 after the
+first synthesis and is fixed with the slice outline at RTL freeze. The size of
+the design follows from LANES alone. The first synthesis (run r01) gave 9,577,
+11,932 and 13,602 slice cells at LANES 3, 4 and 5 against the planned 23,000,
+so LANES is 5, the value nearest the plan.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - producer port (8)
+     - Four-record buffer with a registered prod_ready.
+   * - top
+     - allocator
+     - One round-robin arbiter for each slice link over the eight port heads
+       that hold a record for that slice. A link sends only while it holds a
+       link credit.
+   * - top
+     - crossbar
+     - 8x8 record multiplexer, registered at the spine. The register drives
+       the slice link.
+   * - top
+     - slice link (8)
+     - The crossbar register, repeaters in the channels and the slice's pin
+       register, with rec_credit on the way back.
+   * - top
+     - barrier
+     - Counts the markers, closes the step, sends a marker record on every
+       link and collects bar_done from the slices.
+   * - top
+     - registers
+     - AXI4-Lite slave on aclk, register file on clk, and the register bus to
+       each slice.
+   * - top
+     - reset
+     - Synchronizers, the core reset stretcher and the distribution pipeline.
+   * - slice
+     - record input
+     - Pin register and an eight-record FIFO. A credit returns when a record
+       or marker leaves the FIFO.
+   * - slice
+     - bucket sorter
+     - Eight per-cluster FIFOs of 64 records in four bucket banks, two
+       clusters to a bank. One record is written per cycle.
+   * - slice
+     - dispatcher
+     - Fills a lane's next-record register with the head record of a
+       non-empty bucket whose cluster no lane holds, so one lane at a time
+       serves a cluster and per-cluster order is kept.
+   * - slice
+     - fan-out lane (LANES)
+     - Holds the current and the next record. It requests the bank of its
+       pointer while its cluster has an unreserved credit, reads one word on
+       a grant, reserves the credit and advances the pointer.
+   * - slice
+     - bank arbiter (LANES)
+     - One round-robin arbiter per list bank. Bank select, grant and pointer
+       advance close in one cycle. A register access to the bank goes first.
+   * - slice
+     - credit counters (8)
+     - Twelve credits per cluster port, placed beside the bank arbiters.
+   * - slice
+     - SEC-DED decoder
+     - Corrects a single-bit error in each word read, drops an uncorrectable
+       word, returns its credit and counts both cases.
+   * - slice
+     - scatter crossbar
+     - LANES inputs to eight cluster ports.
+   * - slice
+     - cluster port (8)
+     - Output register of clu_valid and clu_data.
+   * - slice
+     - trace pipeline
+     - Two register stages on 64 bits of the trace bus, north to south.
+   * - slice
+     - registers
+     - List access and error counters behind the register bus.
+
+Pipeline
+========
+
+A record is handed over in cycle 0. With empty queues it passes the units in
+the cycles below, which are planned and are measured by the latency run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1 to 2
+     - producer buffer, allocation and crossbar register
+   * - 3
+     - slice link (pin register)
+   * - 4 to 5
+     - bucket write, then bucket read
+   * - 6
+     - dispatch into a lane
+   * - 7 to 8
+     - list bank grant and read
+   * - 9
+     - SEC-DED correction
+   * - 10
+     - scatter and cluster port register
+
+The first beat leaves in cycle 10 against the bound of 16, which leaves six
+cycles for stages that closure adds. Each further word of the record follows
+one cycle after the one before while credits last. The bucket read comes one
+cycle after the write because a read of the address written in the same cycle
+returns the old word.
+
+The barrier path runs from the handshake of the last marker (cycle 0) to
+step_done. The cycles below are planned for the case in which every earlier
+record of the step has already been delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1 to 2
+     - marker reaches the head of its producer buffer and is counted
+   * - 3
+     - marker record in the crossbar register of every link
+   * - 4
+     - slice link (pin register)
+   * - 5 to 6
+     - input FIFO pop and drain check
+   * - 7
+     - bar_done register in the slice
+   * - 8
+     - return link to the spine
+   * - 9 to 10
+     - all eight slices collected, step_done register
+
+The path takes 10 cycles against the bound of 22, which leaves 12 for closure.
+A step without records ends at the count of the last marker and is shorter
+still.
+
+Performance
+===========
+
+The exchange has three performance bounds. The testbench prints each as a line
+``FIGURE name value``, and sign-off checks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Measured as
+   * - sustained_permille
+     - at least 625
+     - delivered entries over the measured window, as per mille of
+       LANES x 2 entries per slice and cycle summed over the eight slices
+   * - record_latency_cycles
+     - at most 16
+     - from the producer handshake to the first beat of that record on its
+       cluster port, with empty queues
+   * - barrier_latency_cycles
+     - at most 22
+     - from the handshake of the last marker of a step to step_done, when
+       every earlier record of the step has been delivered
+
+For a record of one or two entries the first beat is also the last. The
+barrier bound does not cover a long record just ahead of the last marker,
+whose walk adds to the path. The bench reports that case separately.
+
+The sustained workload is fixed before any measurement. Destinations are
+uniform over the 64 clusters, counts are uniform from 1 to 32, all eight
+producers are valid in every cycle, and each credit is returned four cycles
+after its beat.
+
+Formats
+=======
+
+Records are 64 bits and carry the destination cluster, the list pointer, the
+entry count and the value. A list word is 64 bits and holds two 28-bit entries
+under eight SEC-DED check bits. A cluster beat is 88 bits and carries the
+value with up to two entries. The bit fields, the list layout and the check
+code are given in *Mooneye-NX interface*, section Formats.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macro
+     - Size (um)
+     - Per slice
+     - Total
+     - Wrapper
+   * - bucket, 1R1W, 128x64
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 4
+     - 32
+     - nx_bucket_bank
+   * - list, single port, 256x64
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - LANES
+     - 40 at LANES 5
+     - nx_list_bank
+
+Both macros have a typical Liberty view only. Sign-off derates them by 10%,
+and every figure that rests on them is an estimate. Clock to output is 218 ps,
+and setup and hold are 50 ps. All signal pins are on the macro's left edge on
+M4, and M1 to M4 are blocked over the macro. The project keeps its own
+simulation models of both macros, because the kit's model of the register file
+has the wrong ports. A read and a write of one bucket address in one cycle
+return the old word. The list banks are not cleared by reset.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - clk
+     - 889 ps
+     - port
+     - everything except the AXI4-Lite interface
+   * - aclk
+     - 1778 ps
+     - port, clk divided by two outside the block, rising edges aligned
+     - AXI4-Lite interface
+   * - shift clock
+     - 10 ns
+     - both clock ports, driven by the tester
+     - every scan chain
+
+clk and aclk are timed together as synchronous clocks, and no synchronizer
+lies between them. Requests and responses between the domains use a four-phase
+level handshake whose idle state is the reset state of both sides. Two further
+rules keep a reset of one side from starting, repeating or misdirecting an
+access. After its own reset, the AXI4-Lite side starts no request until the
+core reports that it has no access outstanding and its acknowledge is low.
+After a core reset, the core ignores a request until it has seen it low once.
+
+Resets are active low and asynchronous at the ports. rst_n passes a two-flop
+synchronizer on clk and a stretcher that keeps the internal core reset
+asserted for at least 16 clk cycles after the synchronized reset releases. The
+distribution pipeline then carries it to the spine and to every slice through
+the same number of register stages (the top's stages plus the slice's pin
+register). The spine and all slices are therefore in reset in the same cycles,
+and link credits and records in flight are cleared together. aresetn passes a
+two-flop synchronizer on aclk and resets only the AXI4-Lite logic. Flops use
+synchronous resets, because no ASAP7 scan flop has an asynchronous one, and
+datapath registers that need no reset have none. test_mode selects the raw
+reset ports in place of the synchronizer outputs during scan test.
+
+The modes are func and shift. In shift, scan_en and test_mode are 1, clock
+gates are forced open through their test enable, and both clock ports carry
+the shift clock. scan_en and test_mode are held by case analysis in each mode.
+A scan chain never mixes clk and aclk flops.
+
+Floorplan
+=========
+
+The top is a strip across the die half. Slices 0 to 3 lie west of a central
+spine and slices 4 to 7 east of it, with slices 3 and 4 beside the spine. West
+slices are placed R0 and east slices MY, which puts the link, register-bus and
+test pins of each slice on the edge that faces the spine.
+
+::
+
+   +----+ +----+ +----+ +----+ +-------+ +----+ +----+ +----+ +----+
+   | S0 | | S1 | | S2 | | S3 | | spine | | S4 | | S5 | | S6 | | S7 |
+   | R0 | | R0 | | R0 | | R0 | |       | | MY | | MY | | MY | | MY |
+   +----+ +----+ +----+ +----+ +-------+ +----+ +----+ +----+ +----+
+
+The spine holds the top's logic. Its width is set by the 374 pins on its north
+edge (four producer ports, AXI4-Lite, clocks and resets), which take about
+36 um at two M5 tracks per pin. The spine is therefore planned at about 40 um.
+The south edge carries the other four producer ports, step_done, step_skipped
+and the test ports. The channels between slices are at most 12 um wide and
+hold the link repeaters, the reset and register-bus buffers and the top's
+grid. A strip of about 3 um along the north and south edges holds the top's
+port buffers. Cluster and trace pins of the top sit directly above and below
+the slice pins they connect to. At LANES 4 the strip is planned at about
+806 um by 180 um.
+
+Slice organisation
+------------------
+
+The drawing shows a west slice (R0) with the spine to the east. The list banks
+stand in two facing columns of at most three banks each, with the lanes, the
+bank arbiters and the credit counters between them. The far column is flipped
+(MY) so that its pins face the lanes. The bucket banks stand in a column near
+the spine edge with their pins facing inward, two above and two below the
+record FIFO at mid-height, and the dispatcher lies between the bucket column
+and the inner list column. The link, register-bus and test pins sit on the
+spine edge beside the record FIFO.
+
+::
+
+          north: cluster ports 0 to 3, trace_in
+   +---------------------------------------------------+
+   | port registers 0 to 3, trace stage one            |
+   | +------+               +------+            +----+ |
+   | | far  |  lanes,       | inner|  dispatcher|bkt | |
+   | | list |  bank         | list |            |0, 1| |
+   | | (MY) |  arbiters,    | (R0) |            +----+ |
+   | |      |  credit       |      |  record FIFO      |-- link, register
+   | |      |  counters     |      |            +----+ |   bus, test pins
+   | +------+               +------+            |bkt | |
+   |     scatter crossbar                       |2, 3| |
+   |                                            +----+ |
+   | port registers 4 to 7, trace stage two            |
+   +---------------------------------------------------+
+          south: cluster ports 4 to 7, trace_out
+
+The list banks are split as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Far column
+     - Inner column
+   * - 3
+     - 1
+     - 2
+   * - 4
+     - 2
+     - 2
+   * - 5
+     - 2
+     - 3
+
+The cluster-port registers of ports 0 to 3 lie in a band along the north edge
+and those of ports 4 to 7 along the south edge, with the scatter crossbar
+between the lanes and both bands. The 64 trace wires run on M5 over the far
+column, with stage one near the north edge and stage two near the south edge,
+and each trace_out pin lies directly below its trace_in pin. At the M5 pitch
+of 48 nm the trace wires take 3.1 um of the column's 16.72 um width.
+
+Each macro input needs about five hold buffers at its pin edge. A list macro
+has 74 inputs, and their 370 buffers of 0.058 um\ :sup:`2` need 0.86 um of
+width along its 42 um edge at 60% density. A bucket macro has 80 inputs that
+switch (the write mask is tied), which need 1.16 um along its 33.6 um edge.
+The halo is therefore 2 um on the pin edge and 1 um on the other edges.
+
+Each port band holds 364 port flops and 64 trace flops. At 0.36 um\ :sup:`2`
+per scan flop and 60% density across the slice width they take about 3 um, and
+each band is planned at 4 um to leave room for the output buffers. The record
+FIFO holds 512 flops (about 311 um\ :sup:`2` at 60% density), which fill a gap
+of about 12 um between the bucket pairs across the 26 um from the spine edge
+to the inner list column.
+
+Clock tree and power grid
+=========================
+
+clk enters at the spine's north edge. The top's tree drives the spine's
+registers and the clk pin of each slice, and each slice has its own tree. Insertion delay is at
+most 400 ps at SS. The top's tree balances each slice's pin arrival plus the
+slice's own insertion delay against the spine's registers. The registers on
+port paths at both levels then lie within the sign-off skew limit. Port
+budgets count from the mean clock arrival at the port registers. aclk drives a
+small tree in the spine, which gets the same insertion target as the spine's
+clk registers so that clk to aclk paths see only the skew of the ports and the
+trees. Clock gates are instances of nx_clock_gate with scan_en as their test
+enable. Leaf buffers keep spare fanout for the flops that the ECOs add.
+
+The slice grid uses M1 and M2 rails along the rows and vertical M5 straps,
+which also cross the macros and reach their M4 supply pins. The slice's supply
+pins are its M5 straps. The straps over the far list column leave the tracks
+for the trace wires. The top adds horizontal M6 and vertical M7 straps over
+the spine, the channels and the slices, and joins each slice on its M5 straps.
+
+Sizes and margins
+=================
+
+The derivations below rest on the plan and on the kit's cell and macro sizes.
+Where a figure depends on the SRAM models it is an estimate, and every figure
+here is planned until a run replaces it.
+
+Link credits
+------------
+
+The link credit loop is five cycles long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - record in the crossbar register
+   * - 2
+     - record in the slice's pin register and written to the FIFO
+   * - 3
+     - credit register in the slice (rec_credit)
+   * - 4
+     - credit register at the spine
+   * - 5
+     - next grant that uses the credit
+
+A link carries one record per cycle when its credits cover the loop. Eight
+credits sustain that rate on any loop of up to eight cycles. Closure may
+therefore add a repeater stage in each direction and still keep one cycle in
+hand. The slice FIFO holds eight records, one for each credit, and cannot
+overflow while the counter stays at or below eight. At the planned throughput
+a slice takes LANES/11.5 records per cycle (0.35 at LANES 4 and 0.43 at LANES
+5), and the lanes, not the links, set the sustained rate.
+
+Cluster credits
+---------------
+
+A cluster port receives at most one beat per cycle, because one lane at a time
+serves a cluster. The cluster credit loop is about nine cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - bank grant, credit reserved
+   * - 2
+     - list bank read
+   * - 3
+     - SEC-DED correction
+   * - 4
+     - cluster port register (beat on the port)
+   * - 5 to 8
+     - cluster, in the sustained workload
+   * - 9
+     - clu_credit register at the slice pin
+
+Twelve credits keep a port at full rate on any loop of up to twelve cycles. A
+cluster may therefore take up to seven cycles to return a credit, or closure
+may add up to three stages, before the port slows.
+
+Throughput
+----------
+
+With counts uniform from 1 to 32, a record of the sustained workload carries
+16.5 entries on average and needs 8.5 words. A lane also loses about 1.5
+cycles per record to bank collisions at the start of a list, at most one cycle
+between records because the next record already waits in its register, and
+about half a cycle to credit stalls. A record thus takes 11.5 lane cycles for
+16.5 entries, or 1.43 entries per lane cycle against the peak of two. That is
+about 720 per mille against the bound of 625. The bound would be met down to
+13.2 lane cycles per record, which leaves about 1.7 cycles of margin.
+
+Latency
+-------
+
+The record path is planned at 10 cycles against 16 and the barrier path at 10
+cycles against 22, as derived in the section Pipeline.
+
+Slice boundary timing
+---------------------
+
+The slice link and the register bus cross the slice boundary in one clk cycle,
+from a register at the spine to a register at the slice pin, or back. Of the
+889 ps period, 27 ps go to setup uncertainty. The launch and capture clocks of
+these paths part at the top of the tree, which leaves up to 400 ps of
+insertion delay unshared. The 5% early and late derates take 20 ps of it on
+each side. That leaves 822 ps for the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+   * - top: spine register, channel repeaters and wire to the slice pin
+     - 550
+   * - slice: pin to the first register, or last register to the pin
+     - 250
+   * - total, against 822
+     - 800
+
+The 22 ps left over absorb the difference between the mean clock arrival and
+the arrival at these registers. The slice's link and register-bus flops sit at
+its pins. Minimum delays are budgeted on both sides for hold at FF, and the
+slice's port budgets stand in its own sign-off configuration.
+
+Port timing
+-----------
+
+External delays count from the mean clock arrival at the port registers. The
+time left inside is the period less the setup uncertainty and the external
+delay, before derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay (ps)
+     - Left inside (ps)
+   * - prod_valid, prod_data, prod_ready
+     - clk
+     - 480
+     - 382
+   * - clu_credit, clu_valid, clu_data
+     - clk
+     - 400
+     - 462
+   * - step_done, step_skipped
+     - clk
+     - 445
+     - 417
+   * - trace_in, trace_out
+     - clk
+     - 355
+     - 507
+   * - s_axil_*
+     - aclk
+     - 890
+     - 861
+   * - other ports in func mode
+     - clk
+     - 445
+     - 417
+   * - every port in shift mode
+     - shift clock
+     - 5000
+     - 4973
+
+The producer ports and step outputs are registered at the spine. The cluster
+ports and the trace bus are registered in the slice's port bands, directly
+behind the top's pins. Their margin is spent on the short path through the
+top's 3 um strip.
+
+Slice outline
+-------------
+
+The outline area is the cell area after the first full pass plus the macro
+area, divided by 0.46, and the outline is twice as tall as it is wide. A list
+macro covers 702.2 um\ :sup:`2` and the four bucket macros 1,123.6 um\
+:sup:`2`. The cell area is planned at about 3,000 um\ :sup:`2` (23,000 cells
+at about 0.13 um\ :sup:`2` each) and is held constant over LANES below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Macros (um\ :sup:`2`)
+     - Outline (um\ :sup:`2`)
+     - Width x height (um)
+     - Width left for logic (um)
+   * - 3
+     - 3,230
+     - 13,544
+     - 82.3 x 164.6
+     - 31.5
+   * - 4
+     - 3,933
+     - 15,071
+     - 86.8 x 173.6
+     - 36.0
+   * - 5
+     - 4,635
+     - 16,597
+     - 91.1 x 182.2
+     - 40.3
+
+The three macro columns with their halos take 50.8 um of the width, and the
+rest holds the lanes, the dispatcher and the record FIFO.
+
+The outline must also hold the taller column with its halos and both port
+bands. A list column of n banks is 44n um tall, each bank being 42.0 um plus
+1 um of halo above and below. The bucket column is four banks of 35.6 um with
+their halos and the 12 um FIFO gap, 154.4 um in all. Both bands add 8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Taller list column (um)
+     - List column and bands (um)
+     - Bucket column and bands (um)
+     - Height by area (um)
+     - Margin (um)
+   * - 3
+     - 88.0
+     - 96.0
+     - 162.4
+     - 164.6
+     - 2.2
+   * - 4
+     - 88.0
+     - 96.0
+     - 162.4
+     - 173.6
+     - 11.2
+   * - 5
+     - 132.0
+     - 140.0
+     - 162.4
+     - 182.2
+     - 19.8
+
+The outline height is the larger of the height by area and the taller column
+with halos and bands. With two list columns, the bucket column sets the floor,
+and the area rule governs at every LANES value. At LANES 3 the margin is
+within the accuracy of the cell estimate, so the fit is checked at LANES 3, 4
+and 5 with the measured cell area before RTL freeze. Where the column wins,
+the outline follows the column and utilization falls below 46%. The measured
+cell area and the outline chosen from it are given in the run table.
+
+Utilization is measured on the routed slice as the area of cells with taps and
+buffers, without fill, plus the macros, over the core area. Its target is 46%.
+
+IR drop
+-------
+
+The static drop limit is 2% of 0.63 V, or 12.6 mV per rail. Because the drops
+of the two levels add, the slice grid is allowed 1% (6.3 mV) from its M5
+straps to the cells and macros, and the top grid 1% from its supply to the
+slices' M5 straps. The macros of a slice draw 14.4 mW at LANES 4 (four list
+banks at 2.0 mW and four bucket banks at 1.6 mW), or 22.9 mA, and 16.4 mW at
+LANES 5. The top carries 115 mW of macro power at LANES 4 before any logic.
+These figures rest on typical-only macro data and are estimates. Logic power
+is taken from the activity of the sustained workload run, and the measured
+drop of each level is given in the run table.
+
+ECO room
+--------
+
+Both ECOs change paths that are critical at a0. ECO 1 adds a priority term in
+front of each bank arbiter, inside the one-cycle loop of bank select, grant
+and pointer advance. ECO 2 adds an input to the register read multiplexer at
+the spine. The a0 layout therefore keeps 90 ps of setup slack on the bank
+arbitration loop and on the register read path, enough for about two added
+logic levels and the wire to cells placed in free space. Placement around
+these paths is at most 60% dense, so the new cells can be placed close to
+their loads without moving others. ECO 1 is planned at about 100 cells per
+slice at LANES 4 and ECO 2 at about 60 cells at the top, against the
+disturbance limits of 400 and 200 cells added or moved.
+
+SLVT share
+----------
+
+SLVT cells are used only on paths that fail with RVT and LVT cells, and they
+make up at most 32% of the cells of each level. The measured share is given in
+the run table.
+
+Revisions
+=========
+
+Revision a0 is the frozen design. Revision b0 adds two ECOs, both as scripts
+on the routed a0 databases with their RTL changes kept as patches. New flops
+join existing clock leaves and scan chains, each ECO netlist is proved equal
+to its patched RTL by the equivalence checker, and b0 is signed off with the
+same limits, a table of the frozen a0 figures and the disturbance limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Level
+     - Change
+   * - 1
+     - slice
+     - A lane that loses its bank two cycles running takes priority over
+       round-robin on the next cycle.
+   * - 2
+     - top
+     - An 8-bit saturating skipped-step count, cleared on read, at the spare
+       register address.
+
+Both changes are specified in *Mooneye-NX interface*, sections Bank
+arbitration and Top registers.
+
+Verification
+============
+
+This specification and a reference model come before the RTL. The top-level
+testbench is self-checking and is written from this specification and
+*Mooneye-NX interface* alone. Its runs are selected by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - workload
+     - sustained workload, prints sustained_permille and gives the activity
+       for power
+   * - latency
+     - single records and steps with empty queues, prints the two latency
+       figures and the long-record case
+   * - core_reset
+     - core reset alone in mid-traffic and with accesses pending, an access
+       in the first cycle after it ends
+   * - axi_reset
+     - AXI4-Lite reset alone with accesses pending, an access in the first
+       cycle after it ends
+   * - secded
+     - injected single-bit and double-bit errors, the error counters and the
+       credits of dropped words
+   * - credits
+     - slow and irregular credit returns, late credits and link credit
+       bounds
+   * - steps
+     - skipped and back-to-back steps, list writes during traffic, a count at
+       its limit and the ID register
+
+The barrier and the credit rules of the links and the cluster ports are
+model-checked before their RTL in two models, one of the messages and one of
+the slice's bucket and lane pipeline. What they find, the decisions they
+required and what each model leaves out are recorded in this section when the
+models have run.
