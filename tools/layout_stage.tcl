@@ -1,0 +1,4 @@
+if {$::env(LAYOUT_STAGE_CHECKS) ne ""} {
+  check_run $::env(LAYOUT_STAGE_CHECKS)
+}
+source $::env(LAYOUT_STAGE_SCRIPT)
