@@ -1,0 +1,15 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+REV ?= a0
+
+include tools/tools.mk
+-include tools/top.mk
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "make test      checks run on every landing"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"

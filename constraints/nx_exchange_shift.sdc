@@ -1,0 +1,51 @@
+# clocks
+create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name aclk -period 10000 -waveform {0 5000} [get_ports aclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+# every flop shifts, and clock gates are held open through their test enable
+set_case_analysis 1 [get_ports scan_en]
+# resets come straight from the ports, past the synchronizers
+set_case_analysis 1 [get_ports test_mode]
+
+# variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# the macros have a typical view only, and the top holds them only inside the slices, so the
+# derate is set where their libraries are loaded and an empty list never reaches the command
+foreach macro {fakeram_256x64 fakeregfile_128x64} {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells]} {
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+  }
+}
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_clock [at_mean_arrival aclk]
+
+# core ports
+set core_inputs [get_ports {rst_n prod_valid[*] prod_data[*] clu_credit[*] trace_in[*] scan_en test_mode scan_in[*]}]
+set core_outputs [get_ports {prod_ready[*] step_done step_skipped clu_valid[*] clu_data[*] trace_out[*] scan_out[*]}]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# axi4-lite
+set axi_inputs [get_ports {aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*]
+  s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set axi_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
+  s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay {*}$register_clock -max 5000 $axi_inputs
+set_input_delay {*}$register_clock -min 0 $axi_inputs
+set_output_delay {*}$register_clock -max 5000 $axi_outputs
+set_output_delay {*}$register_clock -min 0 $axi_outputs

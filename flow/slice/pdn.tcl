@@ -1,0 +1,19 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -power VDD -ground VSS
+
+# rails on M1 and M2, straps on M5 that are also the block's supply pins
+define_pdn_grid -name core -pins {M5}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# straps cross the macros and drop onto their M4 supply pins
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,179 @@
+source flow/slice/libraries.tcl
+set out $::env(SLICE_STAGE_DIR)
+
+read_db $::env(SLICE_FLOORPLAN)
+read_sdc $::env(SLICE_SDC)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# scan flops: same pins and polarity, plus SE and SI; clock gates stay as they are
+set scan_enable [$block findNet scan_en]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx1_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flavour]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx1_$flavour]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set region [$inst getRegion]
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master $name]
+  if {$region ne "NULL"} {
+    $region addInst $flop
+  }
+  foreach {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_enable
+  lappend scan_flops $flop
+}
+puts "scan flops: [llength $scan_flops]"
+
+# first placement, for the chain order only
+global_placement -density 0.6 -skip_io
+
+# two chains, split at the median height; each runs out from the spine pins through every other band of
+# flops and comes back through the bands between, so both of its ends lie near the pins
+set dbu [$block getDefUnits]
+set band [expr {round(8.64 * $dbu)}]
+set by_height {}
+foreach inst $scan_flops {
+  lassign [$inst getLocation] x y
+  lappend by_height [list $inst $x $y]
+}
+set by_height [lsort -integer -index 2 $by_height]
+set half [expr {[llength $by_height] / 2}]
+set chains [list [lrange $by_height $half end] [lrange $by_height 0 [expr {$half - 1}]]]
+
+for {set chain 0} {$chain < 2} {incr chain} {
+  set rows [dict create]
+  foreach member [lindex $chains $chain] {
+    dict lappend rows [expr {[lindex $member 2] / $band}] $member
+  }
+  set keys [lsort -integer [expr {$chain == 0 ? "-increasing" : "-decreasing"}] [dict keys $rows]]
+  if {[llength $keys] % 2} {
+    dict lappend rows [lindex $keys end-1] {*}[dict get $rows [lindex $keys end]]
+    set keys [lrange $keys 0 end-1]
+  }
+  set outward {}
+  set inward {}
+  foreach {going returning} $keys {
+    lappend outward $going
+    set inward [linsert $inward 0 $returning]
+  }
+
+  set order {}
+  set westward 1
+  foreach key [concat $outward $inward] {
+    set row [lsort -integer -index 1 [expr {$westward ? "-decreasing" : "-increasing"}] [dict get $rows $key]]
+    foreach member $row {
+      lappend order [lindex $member 0]
+    }
+    set westward [expr {!$westward}]
+  }
+
+  set previous [$block findNet "scan_in\[$chain\]"]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # the buffer that tied the output low now repeats the last flop
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [[$iterm getInst] findITerm A] connect $previous
+    }
+  }
+  puts "scan chain $chain: [llength $order] flops"
+}
+
+# tie cells left without loads
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# scan_en reaches every scan flop; the fanout limit makes repair build its buffer tree
+set_max_fanout 32 [current_design]
+
+# timing-driven placement and repair
+global_placement -timing_driven -density 0.6 -skip_io
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+
+# repair aims at 90 ps everywhere, the room that the bank arbitration loop and the register read path keep for the ECO
+repair_timing -setup -setup_margin 90
+detailed_placement
+global_connect
+
+# legal placement and joined grid
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+if {![check_setup -verbose]} {
+  error "constraints leave ports or endpoints open"
+}
+
+# timing at the slow corner
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+
+# room kept for the arbitration change on the bank loop and the register read path
+set loop {^(g_lane\[\d+\]\.u_lane|u_bank_arbiter|g_credit\[\d+\]\.u_credit)\.}
+set reading {^u_registers\.}
+set loop_pins {}
+set reading_pins [get_ports {reg_ready reg_read_data[*]}]
+foreach pin [all_registers -data_pins] {
+  set name [string map {\\ ""} [get_full_name $pin]]
+  if {[regexp $loop $name]} {
+    lappend loop_pins $pin
+  } elseif {[regexp $reading $name]} {
+    lappend reading_pins $pin
+  }
+}
+foreach {group pins} [list "bank arbitration loop" $loop_pins "register read path" $reading_pins] {
+  set path [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1] 0]
+  puts "slack of the $group: [format %.1f [get_property $path slack]] ps"
+  report_checks -to $pins -path_delay max
+}
+
+# thresholds and area
+set cells 0
+set fast_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr fast_cells
+  }
+}
+puts "cells $cells, of them SLVT [format %.1f [expr {100.0 * $fast_cells / $cells}]] %"
+report_design_area
+
+write_db $out/placed.odb
+write_def $out/placed.def
+write_verilog $out/placed.v

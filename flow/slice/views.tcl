@@ -1,0 +1,25 @@
+source flow/slice/libraries.tcl
+set out $::env(SLICE_STAGE_DIR)
+set corner $::env(SLICE_CORNER)
+
+read_db $::env(SLICE_PLACED)
+
+# the parent drives the ports, so the view leaves the drivers out
+set source [open $::env(SLICE_SDC)]
+set view_sdc $out/nx_slice_$corner.sdc
+set sink [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $sink $line
+  }
+}
+close $source
+close $sink
+read_sdc $view_sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name nx_slice_$corner $out/nx_slice_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/nx_slice.lef
+}

@@ -1,0 +1,57 @@
+source flow/top/libraries.tcl
+set out $::env(TOP_STAGE_DIR)
+
+read_db $out/floorplan.odb
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# strip geometry
+set block [ord::get_db_block]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set slice_bottom $die_height
+set slice_top 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set slice_bottom [expr {min($slice_bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
+  set slice_top [expr {max($slice_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+}
+
+# core grid
+# M5 straps serve the channels, the spine and the edge strips and stop at the slices, whose own
+# M5 straps take that layer; M6 and M7 run over everything and M7 carries the supply pins
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+
+# one M6 pair sits in the middle of each edge strip, so the port buffers there are fed from
+# above, and the pairs between them keep about 11 um apart over the slices
+set m6_width 0.288
+set m6_spacing 0.384
+set pair [expr {2 * $m6_width + $m6_spacing}]
+set south_middle [expr {$slice_bottom / 2}]
+set north_middle [expr {($slice_top + $die_height) / 2}]
+set m6_count [expr {round(($north_middle - $south_middle) / 11.0)}]
+set m6_pitch [expr {round(($north_middle - $south_middle) / $m6_count / 0.064) * 0.064}]
+set m6_offset [expr {$south_middle - $pair / 2}]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 21.6 -offset 5.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# the default via array between M6 and M7 puts cuts 34 nm apart, under the 45 nm that the rules ask
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+
+# slices
+define_pdn_grid -name slices -macro -cells nx_slice -voltage_domains CORE -halo {1.0 0.27 1.0 0.27}
+add_pdn_connect -grid slices -layers {M5 M6}
+
+pdngen
+puts [format "M6 pairs %.3f um apart from %.3f um" $m6_pitch $m6_offset]
+write_db $out/grid.odb

@@ -1,0 +1,133 @@
+SLICE_DIR := build/nx_slice
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SLICE_KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+SLICE_KIT_LEF := $(PLATFORM_DIR)/lef
+
+SLICE_RTL ?= rtl/nx_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_SDC := constraints/nx_slice.sdc
+SLICE_MACROS := fakeram_256x64 fakeregfile_128x64
+
+# libraries by corner, regular threshold first
+SLICE_VT ?= RVT LVT
+slice_libs = $(foreach vt,$(SLICE_VT),$(SLICE_KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(SLICE_KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(SLICE_KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(SLICE_KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(SLICE_KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(foreach macro,$(SLICE_MACROS),$(SLICE_KIT_LIB)/$(macro).lib)
+SLICE_LIBS_SS := $(call slice_libs,SS)
+SLICE_LIBS_TT := $(call slice_libs,TT)
+SLICE_LIBS_FF := $(call slice_libs,FF)
+SLICE_LEFS := $(foreach vt,$(SLICE_VT),$(SLICE_KIT_LEF)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(SLICE_MACROS),$(SLICE_KIT_LEF)/$(macro).lef)
+
+# one flop size for the scan swap, no scan flops or extra gates before it
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# layout keeps to the synthesis's sizes, but may size and buffer scan flops and clock gates
+SLICE_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# content stamps: a stage reruns when the text of its inputs or settings changes, not their dates
+slice_stamp = $(shell mkdir -p $(dir $(1)) && { cat $(2); echo '$(3)'; } | sha1sum > $(1).new && \
+  { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new)
+$(call slice_stamp,$(SLICE_DIR)/synth/inputs.sha,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_RTL) $(SLICE_VT) $(SLICE_DONT_USE) rst_n)
+$(call slice_stamp,$(SLICE_DIR)/floorplan/inputs.sha,flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl flow/slice/pdn.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE))
+$(call slice_stamp,$(SLICE_DIR)/place/inputs.sha,flow/slice/libraries.tcl flow/slice/place.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE))
+$(call slice_stamp,$(SLICE_DIR)/views/inputs.sha,flow/slice/libraries.tcl flow/slice/views.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE))
+
+slice_env = PLATFORM_DIR=$(PLATFORM_DIR) SLICE_SDC=$(SLICE_SDC) SLICE_LEFS="$(SLICE_LEFS)" SLICE_LIBS="$(SLICE_LIBS_SS)" \
+  SLICE_LAYOUT_DONT_USE="$(SLICE_LAYOUT_DONT_USE)"
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views eq-slice check-slice-floorplan check-slice-floorplan-case
+
+slice-synth: $(SLICE_DIR)/synth/done
+slice-floorplan: $(SLICE_DIR)/floorplan/floorplan.odb
+slice-place: $(SLICE_DIR)/place/placed.def
+slice-views: $(SLICE_DIR)/views/nx_slice.lef $(SLICE_DIR)/views/nx_slice_typical.lib $(SLICE_DIR)/views/nx_slice_fast.lib
+eq-slice: $(SLICE_DIR)/eq/proved
+
+# synthesis; the netlist is replaced only when its text changes, so later stages see no new date
+$(SLICE_DIR)/synth/nx_slice.v: $(SLICE_DIR)/synth/done ;
+
+$(SLICE_DIR)/synth/done: $(SLICE_DIR)/synth/inputs.sha
+	rm -rf $(SLICE_DIR)/synth/run && mkdir -p $(SLICE_DIR)/synth/run
+	SYNTH_TOP=nx_slice SYNTH_OUT=$(SLICE_DIR)/synth/run SYNTH_THREADS=$(TOOL_THREADS) \
+	  SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) SYNTH_LIBS="$(SLICE_LIBS_SS)" \
+	  SYNTH_DONT_USE="$(SLICE_DONT_USE)" SYNTH_RESETS=rst_n $(SYNTHESIS) > $(SLICE_DIR)/synth/synth.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/synth/synth.log; exit 1; }
+	cmp -s $(SLICE_DIR)/synth/run/nx_slice.v $(SLICE_DIR)/synth/nx_slice.v \
+	  || cp $(SLICE_DIR)/synth/run/nx_slice.v $(SLICE_DIR)/synth/nx_slice.v
+	touch $@
+
+$(SLICE_DIR)/floorplan/floorplan.odb: $(SLICE_DIR)/floorplan/inputs.sha $(SLICE_DIR)/synth/nx_slice.v
+	$(slice_env) SLICE_STAGE_DIR=$(SLICE_DIR)/floorplan SLICE_NETLIST=$(SLICE_DIR)/synth/nx_slice.v \
+	  $(call LAYOUT,flow/slice/floorplan.tcl,power_grid clocked timed,$(SLICE_DIR)/floorplan/floorplan.log) \
+	  > /dev/null || { tail -20 $(SLICE_DIR)/floorplan/floorplan.log; exit 1; }
+
+$(SLICE_DIR)/place/placed.def: $(SLICE_DIR)/place/inputs.sha $(SLICE_DIR)/floorplan/floorplan.odb
+	$(slice_env) SLICE_STAGE_DIR=$(SLICE_DIR)/place SLICE_FLOORPLAN=$(SLICE_DIR)/floorplan/floorplan.odb \
+	  $(call LAYOUT,flow/slice/place.tcl,placement power_grid clocked timed,$(SLICE_DIR)/place/place.log) \
+	  > /dev/null || { tail -20 $(SLICE_DIR)/place/place.log; exit 1; }
+
+# views for the parent, one corner to a session
+$(SLICE_DIR)/views/nx_slice.lef: $(SLICE_DIR)/views/nx_slice_slow.lib ;
+
+$(SLICE_DIR)/views/nx_slice_%.lib: $(SLICE_DIR)/views/inputs.sha $(SLICE_DIR)/place/placed.def
+	$(slice_env) SLICE_STAGE_DIR=$(SLICE_DIR)/views SLICE_PLACED=$(SLICE_DIR)/place/placed.odb SLICE_CORNER=$* \
+	  SLICE_LIBS="$(SLICE_LIBS_$(slice_corner_$*))" \
+	  $(call LAYOUT,flow/slice/views.tcl,,$(SLICE_DIR)/views/$*.log) > /dev/null || { tail -20 $(SLICE_DIR)/views/$*.log; exit 1; }
+
+slice_corner_slow := SS
+slice_corner_typical := TT
+slice_corner_fast := FF
+
+# equivalence of the placed netlist with the RTL; scan outputs are not compared and scan_en is held low
+$(SLICE_DIR)/eq/proved: $(SLICE_DIR)/place/placed.def $(SLICE_DIR)/synth/done tools/eq_job.yaml scripts/drop_ports.py
+	rm -rf $(SLICE_DIR)/eq && mkdir -p $(SLICE_DIR)/eq/in
+	$(EQUIVALENCE_REFERENCE) --top nx_slice --lib "$(SLICE_LIBS_SS)" --remove-port scan_out \
+	  -o $(SLICE_DIR)/eq/in/reference.v --findings $(SLICE_DIR)/eq/findings.txt $(SLICE_RTL) > $(SLICE_DIR)/eq/reference.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/eq/reference.log; exit 1; }
+	python3 scripts/drop_ports.py scan_out < $(SLICE_DIR)/place/placed.v > $(SLICE_DIR)/eq/in/netlist.v
+	cp -r $(SLICE_DIR)/synth/run/stages $(SLICE_DIR)/eq/in/stages
+	$(call EQUIVALENCE_JOB,nx_slice,$(SLICE_LIBS_SS),clk,scan_en: 0,$(SLICE_DIR)/eq/job.yaml)
+	cd $$(realpath $(SLICE_DIR)/eq) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	touch $@
+
+# outline by the area rule, and the fit of the macro columns at three to five lanes
+.PHONY: slice-outline
+slice-outline: $(SLICE_DIR)/synth/done
+	$(slice_env) SLICE_NETLIST=$(SLICE_DIR)/synth/nx_slice.v openroad -no_splash -exit scripts/slice_outline.tcl \
+	  > $(SLICE_DIR)/outline.log 2>&1; status=$$?; grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license" $(SLICE_DIR)/outline.log; exit $$status
+
+# floorplan and scan targets of the placed slice
+check-slice-floorplan: $(SLICE_DIR)/place/placed.def
+	$(slice_env) CHECK_DEF=$< openroad -no_splash -exit scripts/check_floorplan.tcl > $(SLICE_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license" $(SLICE_DIR)/check_floorplan.log; exit $$status
+
+# the check must fail on a slice whose far list bank is turned the wrong way
+check-slice-floorplan-case: $(SLICE_DIR)/place/placed.def
+	mkdir -p $(SLICE_DIR)/cases
+	$(slice_env) CASE_SOURCE=$< CASE_DEF=$(SLICE_DIR)/cases/bank_turned.def \
+	  openroad -no_splash -exit tests/cases/slice_bank_turned.tcl > $(SLICE_DIR)/cases/bank_turned.log 2>&1
+	$(slice_env) CHECK_DEF=$(SLICE_DIR)/cases/bank_turned.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(SLICE_DIR)/cases/check.log 2>&1; status=$$?; grep "^FAIL" $(SLICE_DIR)/cases/check.log; test $$status -ne 0
+
+# picture of the placed slice
+.PHONY: slice-picture
+slice-picture: runs/nx_slice_placed.png
+
+runs/nx_slice_placed.png: $(SLICE_DIR)/place/placed.def flow/slice/picture.tcl
+	$(slice_env) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+
+# constraints and taps before routing
+.PHONY: slice-early
+slice-early: $(SLICE_DIR)/place/placed.def
+	signoff run signoff/nx_slice.toml --early $< --out build/signoff_early_slice
+
+# the fit check must fail on an outline cut to 70 um
+.PHONY: check-slice-outline-case
+check-slice-outline-case: $(SLICE_DIR)/synth/done
+	$(slice_env) SLICE_SETTINGS=tests/cases/slice_settings_narrow.tcl SLICE_NETLIST=$(SLICE_DIR)/synth/nx_slice.v \
+	  openroad -no_splash -exit scripts/slice_outline.tcl > $(SLICE_DIR)/outline_case.log 2>&1; status=$$?; \
+	  grep "not fit\|not the area" $(SLICE_DIR)/outline_case.log; test $$status -ne 0

@@ -1,0 +1,69 @@
+include = "signoff/nx_slice.limits.toml"
+design = "designs/nx_slice.json"
+
+[vars]
+rev = "a0"
+
+[files]
+synth = "build/nx_slice/synth/nx_slice.v"
+def = "build/nx_slice/final.def"
+gds = "build/nx_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nx_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nx_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# port budgets: the trace bus is the tightest, then the cluster ports, then the link and register bus
+[[timing.port]]
+name = "*"
+input_ns = [0.020, 0.405]
+output_ns = [0.0, 0.405]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.020, 0.612]
+
+[[timing.port]]
+name = "rec_*"
+input_ns = [0.020, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "reg_*"
+input_ns = [0.020, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "bar_done"
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.020, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "clu_*"
+input_ns = [0.020, 0.450]
+output_ns = [0.0, 0.450]
