@@ -17,7 +17,6 @@ package nx_pkg;
   // list word and cluster beat
   localparam int ENTRY_WIDTH = 28;
   localparam int WORD_WIDTH = 64;
-  localparam int CHECK_WIDTH = 8;
   localparam int BEAT_WIDTH = 88;
 
   // credits
@@ -42,6 +41,29 @@ package nx_pkg;
 
   function automatic logic [VALUE_WIDTH-1:0] record_value(input logic [63:0] record);
     return record[31:0];
+  endfunction
+
+  // sec-ded codeword position of data bit index, skipping the powers of two
+  function automatic logic [6:0] secded_position(input int index);
+    int found;
+    found = 0;
+    secded_position = '0;
+    for (int position = 3; position < 72; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (found == index) begin
+          secded_position = 7'(position);
+        end
+        found++;
+      end
+    end
+  endfunction
+
+  function automatic logic [6:0][55:0] secded_coverage();
+    for (int check = 0; check < 7; check++) begin
+      for (int index = 0; index < 56; index++) begin
+        secded_coverage[check][index] = secded_position(index)[check];
+      end
+    end
   endfunction
 
   function automatic logic record_is_marker(input logic [63:0] record);

@@ -1,4 +1,6 @@
-module nx_secded_decoder (
+module nx_secded_decoder
+  import nx_pkg::*;
+(
   input  logic [55:0] stored,
   input  logic [6:0]  syndrome,
   input  logic        parity,
@@ -7,27 +9,14 @@ module nx_secded_decoder (
   output logic        uncorrectable
 );
 
-  function automatic logic [6:0] position_of(input int index);
-    int found;
-    found = 0;
-    position_of = '0;
-    for (int position = 3; position < 72; position++) begin
-      if ((position & (position - 1)) != 0) begin
-        if (found == index) begin
-          position_of = 7'(position);
-        end
-        found++;
-      end
-    end
-  endfunction
-
   logic [55:0] flip;
   logic        data_error;
   logic        check_error;
   logic        clean_syndrome;
 
   for (genvar j = 0; j < 56; j++) begin : g_flip
-    assign flip[j] = syndrome == position_of(j);
+    localparam logic [6:0] POSITION = secded_position(j);
+    assign flip[j] = syndrome == POSITION;
   end
 
   assign data = stored ^ flip;
