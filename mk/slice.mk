@@ -28,12 +28,25 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQNx2* DFFHQNx3* DFFHQx4* DFF
 SLICE_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 # content stamps: a stage reruns when the text of its inputs or settings changes, not their dates
-slice_stamp = $(shell mkdir -p $(dir $(1)) && { cat $(2); echo '$(3)'; } | sha1sum > $(1).new && \
-  { cmp -s $(1).new $(1) || mv $(1).new $(1); } && rm -f $(1).new)
-$(call slice_stamp,$(SLICE_DIR)/synth/inputs.sha,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_RTL) $(SLICE_VT) $(SLICE_DONT_USE) rst_n)
-$(call slice_stamp,$(SLICE_DIR)/floorplan/inputs.sha,flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl flow/slice/pdn.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE))
-$(call slice_stamp,$(SLICE_DIR)/place/inputs.sha,flow/slice/libraries.tcl flow/slice/place.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE))
-$(call slice_stamp,$(SLICE_DIR)/views/inputs.sha,flow/slice/libraries.tcl flow/slice/views.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE))
+# a stamp is rewritten only when its text differs, by a run that needs the stage, and through a file of
+# its own, so that two runs side by side can't leave a half-written one
+slice_stamp = +@mkdir -p $(@D) && { cat $(1); echo '$(2)'; } | sha1sum > $@.$$$$ && \
+  { cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv -f $@.$$$$ $@; }
+
+$(SLICE_DIR)/synth/inputs.sha: FORCE
+	$(call slice_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_RTL) $(SLICE_VT) $(SLICE_DONT_USE) rst_n $(PLATFORM_DIR))
+
+$(SLICE_DIR)/floorplan/inputs.sha: FORCE
+	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl flow/slice/pdn.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+
+$(SLICE_DIR)/place/inputs.sha: FORCE
+	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/place.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+
+$(SLICE_DIR)/views/inputs.sha: FORCE
+	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/views.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+
+.PHONY: FORCE
+FORCE:
 
 slice_env = PLATFORM_DIR=$(PLATFORM_DIR) SLICE_SDC=$(SLICE_SDC) SLICE_LEFS="$(SLICE_LEFS)" SLICE_LIBS="$(SLICE_LIBS_SS)" \
   SLICE_LAYOUT_DONT_USE="$(SLICE_LAYOUT_DONT_USE)"
@@ -47,7 +60,9 @@ slice-views: $(SLICE_DIR)/views/nx_slice.lef $(SLICE_DIR)/views/nx_slice_typical
 eq-slice: $(SLICE_DIR)/eq/proved
 
 # synthesis; the netlist is replaced only when its text changes, so later stages see no new date
-$(SLICE_DIR)/synth/nx_slice.v: $(SLICE_DIR)/synth/done ;
+# the netlist's recipe does nothing but runs under make -n as well, so that a dry run also sees its old date
+$(SLICE_DIR)/synth/nx_slice.v: $(SLICE_DIR)/synth/done
+	+@:
 
 $(SLICE_DIR)/synth/done: $(SLICE_DIR)/synth/inputs.sha
 	rm -rf $(SLICE_DIR)/synth/run && mkdir -p $(SLICE_DIR)/synth/run

@@ -15,7 +15,7 @@ TOP_LIBS = $(TOP_KIT_LIBS) $(SLICE_SLOW_LIB)
 TOP_LEFS = $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_LEF)
 TOP_RTL ?= rtl/nx_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/nx_exchange.sdc
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*
 TOP_NETLIST := $(TOP_DIR)/nx_exchange.v
 TOP_STAGE_DIR := $(TOP_DIR)
 export TOP_LEFS TOP_LIBS TOP_SDC TOP_DONT_USE TOP_NETLIST TOP_STAGE_DIR

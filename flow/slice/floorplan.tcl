@@ -199,9 +199,15 @@ for {set port 0} {$port < 8} {incr port} {
   set_io_pin_constraint -pin_names $pins -region $edge:$x1-[expr {$x1 + $port_span}]
 }
 
-# link, register bus, clock, reset and test pins face the spine
-set spine_pins [get_ports {clk rst_n rec_* reg_* bar_done scan_*}]
+# link, register bus, clock, reset and scan enable pins face the spine
+set spine_pins [get_ports {clk rst_n rec_* reg_* bar_done scan_en}]
 set_io_pin_constraint -pin_names $spine_pins -region right:$spine_y1-$spine_y2
+
+# scan chain pins at the south end of the spine edge, nearest the parent's scan ports
+set scan_pin_span 4.0
+set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_out[*]}] \
+  -region right:$port_band-[expr {$port_band + $scan_pin_span}]
+
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # grid joined

@@ -35,28 +35,41 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $scan_flops]"
 
+# clock gates must be held open while the chains shift
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      error "clock gate [$inst getName] has its test enable off scan_en"
+    }
+    incr clock_gates
+  }
+}
+puts "clock gates: $clock_gates"
+
 # first placement, for the chain order only
 global_placement -density 0.6 -skip_io
 
-# two chains, split at the median height; each runs out from the spine pins through every other band of
-# flops and comes back through the bands between, so both of its ends lie near the pins
+# two chains, east and west of the median x; each runs north from the scan pins at the south end of the
+# spine edge through every other band of flops and comes back through the bands between, so both of its
+# ends lie near the pins
 set dbu [$block getDefUnits]
 set band [expr {round(8.64 * $dbu)}]
-set by_height {}
+set by_x {}
 foreach inst $scan_flops {
   lassign [$inst getLocation] x y
-  lappend by_height [list $inst $x $y]
+  lappend by_x [list $inst $x $y]
 }
-set by_height [lsort -integer -index 2 $by_height]
-set half [expr {[llength $by_height] / 2}]
-set chains [list [lrange $by_height $half end] [lrange $by_height 0 [expr {$half - 1}]]]
+set by_x [lsort -integer -index 1 $by_x]
+set half [expr {[llength $by_x] / 2}]
+set chains [list [lrange $by_x $half end] [lrange $by_x 0 [expr {$half - 1}]]]
 
 for {set chain 0} {$chain < 2} {incr chain} {
   set rows [dict create]
   foreach member [lindex $chains $chain] {
     dict lappend rows [expr {[lindex $member 2] / $band}] $member
   }
-  set keys [lsort -integer [expr {$chain == 0 ? "-increasing" : "-decreasing"}] [dict keys $rows]]
+  set keys [lsort -integer [dict keys $rows]]
   if {[llength $keys] % 2} {
     dict lappend rows [lindex $keys end-1] {*}[dict get $rows [lindex $keys end]]
     set keys [lrange $keys 0 end-1]
@@ -84,11 +97,15 @@ for {set chain 0} {$chain < 2} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # the buffer that tied the output low now repeats the last flop
+  # the buffer that tied the output low now repeats the last flop, sized for the long wire in the parent
+  # and kept from repair, which sees only the slice's small load
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      [[$iterm getInst] findITerm A] connect $previous
+      set repeater [$iterm getInst]
+      [$repeater findITerm A] connect $previous
+      $repeater swapMaster [$db findMaster BUFx12f_ASAP7_75t_R]
+      $repeater setDoNotTouch 1
     }
   }
   puts "scan chain $chain: [llength $order] flops"
@@ -110,7 +127,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan_en reaches every scan flop; the fanout limit makes repair build its buffer tree
+# scan_en reaches every scan flop and clock gate; the fanout limit makes repair build its buffer tree
 set_max_fanout 32 [current_design]
 
 # timing-driven placement and repair

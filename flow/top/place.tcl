@@ -16,6 +16,20 @@ if {[file size $out/check_setup.rpt] > 0} {
   error "constraints leave gaps, see check_setup.rpt"
 }
 
+# clock gates must be held open while the chains shift
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      error "clock gate [$inst getName] has its test enable off scan_en"
+    }
+    incr clock_gates
+  }
+}
+puts "clock gates: $clock_gates"
+
 # port buffers
 # both directions are named, so every port that switches gets its own buffer in the edge strip
 buffer_ports -inputs -outputs
