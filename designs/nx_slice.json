@@ -1,19 +1,68 @@
 {
   "top": "nx_slice",
-  "files": ["rtl/nx_pkg.sv", "rtl/common/*.sv", "rtl/slice/*.sv"],
+  "files": [
+    "rtl/nx_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "nx_tb", "files": ["rtl/top/*.sv", "tb/nx_reference_pkg.sv", "tb/nx_producer_driver.sv", "tb/nx_cluster_model.sv",
-                                      "tb/nx_axil_driver.sv", "tb/nx_scoreboard.sv", "tb/nx_tb.sv"],
-            "inc": [], "data": [], "seconds": 40, "instance": "dut.u_slice0", "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nx_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/nx_reference_pkg.sv",
+      "tb/nx_producer_driver.sv",
+      "tb/nx_cluster_model.sv",
+      "tb/nx_axil_driver.sv",
+      "tb/nx_scoreboard.sv",
+      "tb/nx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=axi_reset +seed=1",
+      "+test=secded +seed=1",
+      "+test=credits +seed=1",
+      "+test=credits +seed=2",
+      "+test=steps +seed=1",
+      "+test=limit"
+    ],
+    "instance": "dut.u_slice0"
+  },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "mk/slice.mk", "sdc": ["constraints/nx_slice.sdc"]},
+  "flow": {
+    "config": "mk/slice.mk",
+    "sdc": [
+      "constraints/nx_slice.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -48,9 +48,16 @@ active low and may be asserted at any time without regard to the clocks. Each
 passes a synchronizer and acts only when a rising edge of its clock samples
 the port low. Inside the block the core reset is stretched to at least 16 clk
 cycles after the synchronized reset releases, so any low pulse on rst_n that
-the synchronizer samples resets the whole core. To be sure of a sample, the
-chip holds rst_n low for at least two clk cycles and aresetn for at least two
-aclk cycles. At power-up both are asserted, and either may later be asserted
+the synchronizer samples resets the whole core.
+
+The chip must hold rst_n low for at least three clk cycles and aresetn for at
+least three aclk cycles. The synchronizer delays the reset by two edges, so a
+shorter pulse can end at the port before the logic behind it has entered
+reset. A master that then starts an access in the first cycle after the pulse
+has it accepted and abandoned two cycles later, with no response. With three
+cycles the ready signals are held low from the second edge until the
+synchronized reset releases, and the first access after the reset waits for
+them. At power-up both resets are asserted, and either may later be asserted
 alone.
 
 The producer and consumer logic of every cluster must be reset with the core

@@ -642,7 +642,8 @@ rst_n resets the core domain, which is the whole exchange except the AXI4-Lite
 interface. aresetn resets the AXI4-Lite interface only. Either can be asserted
 alone. A reset acts a few cycles after its port falls, once it has passed the
 synchronizer, and the core reset lasts at least 16 clk cycles after the
-synchronized reset releases. No port accepts a transfer while the logic behind
+synchronized reset releases. Each reset port must be held low for at least
+three cycles of its own clock. No port accepts a transfer while the logic behind
 it is in reset. prod_ready is low in core reset, awready, wready and arready
 are low in AXI4-Lite reset, and a slice ignores its link in reset.
 
