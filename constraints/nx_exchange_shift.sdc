@@ -4,6 +4,12 @@ create_clock -name aclk -period 10000 -waveform {0 5000} [get_ports aclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# the tester aligns the clk and aclk ports within 5 ps, which every path between them carries on top
+set_clock_uncertainty -setup 32 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 32 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 13 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 13 -from [get_clocks aclk] -to [get_clocks clk]
+
 # mode
 # every flop shifts, and clock gates are held open through their test enable
 set_case_analysis 1 [get_ports scan_en]
