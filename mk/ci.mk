@@ -1,0 +1,14 @@
+# checks run on every landing
+CI_OUT := $(BUILD)/signoff/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: test test-function test-slice-flow test-top-flow
+
+test: test-function test-slice-flow test-top-flow
+
+test-function:
+	signoff run signoff/nx_exchange.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+test-slice-flow: slice-place eq-slice check-slice-floorplan check-slice-floorplan-case check-slice-outline-case slice-early
+
+test-top-flow: top-place top-check top-check-case top-early
