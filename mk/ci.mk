@@ -1,6 +1,6 @@
 # checks run on every landing
 CI_OUT := $(BUILD)/signoff/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: test test-function test-slice-flow test-top-flow
 

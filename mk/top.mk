@@ -66,5 +66,5 @@ runs/nx_exchange_placed.png: $(TOP_DIR)/placed.def flow/top/picture.tcl
 	test -s $@
 
 # constraints and taps before routing
-top-early: $(TOP_DIR)/placed.def
+top-early: $(TOP_DIR)/placed.def slice-views
 	signoff run signoff/nx_exchange.toml --early $< --out $(BUILD)/signoff_early_top

@@ -39,6 +39,9 @@ Results
    * - bank arbitration loop slack (ps)
      - 134.5
      - n/a
+   * - register read path slack (ps)
+     - 79.3 (to the port)
+     - 133.5
    * - SLVT share
      - 0%
      - 0%
@@ -53,9 +56,9 @@ The slice's worst path is the registered reg_read_data output to its port
 budget (612 ps outside, so 250 ps inside), with 79.3 ps to spare. The place
 stage also reports it as the register read path, because the script counts
 every path into or out of the slice registers. The register read path that
-revision b0 lengthens lies at the top, in the register file, and the top's
-worst slack of 68.3 ps bounds it from below. Whether it keeps the 90 ps of
-the ECO room is not reported yet.
+revision b0 lengthens lies at the top, from the request address to the
+register file's response register, and keeps 133.5 ps, above the 90 ps of
+ECO room.
 
 Scan outputs at the top
 =======================

@@ -61,5 +61,16 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > $out/place_setup.rpt
 report_design_area
+
+# room kept for the clear-on-read counter on the register read path
+set reading_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[string match {u_registers.response_data*} [get_full_name $pin]]} {
+    lappend reading_pins $pin
+  }
+}
+set path [lindex [find_timing_paths -to $reading_pins -path_delay max -group_path_count 1] 0]
+puts "slack of the register read path: [format %.1f [get_property $path slack]] ps"
+
 write_db $out/placed.odb
 write_def $out/placed.def
