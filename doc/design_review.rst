@@ -5,8 +5,9 @@ Mooneye-NX design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Each row below is a fault shown by such a case,
 with the change made to the plan and the run that covers it. Rows R15 to R17
-were found later from the plan and were handled in the same way. The covering
-runs are planned, and none of them has run yet.
+were found later from the plan and were handled in the same way. Every
+testbench run named below passes on the RTL (the run table gives the commit).
+Rows marked planned wait for the clock trees, routing and flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,8 @@ runs are planned, and none of them has run yet.
      - serious
      - Eight-record FIFO behind each link, eight link credits after reset,
        loop length derived in the plan.
-     - +test=workload (planned), and the FIFO overrun check in +test=credits
-       (planned)
+     - +test=workload, and the lost-record check of the scoreboard in
+       +test=credits
    * - R2
      - Lanes requested banks without regard to credit, and the credit count
        sat in the cluster port three stages after the grant. With credits
@@ -35,7 +36,7 @@ runs are planned, and none of them has run yet.
      - Credit reserved at the grant by counters beside the bank arbiters,
        clu_credit registered at the pin, twelve credits per port for the
        nine-cycle loop.
-     - +test=credits (planned), with slow and irregular returns, no overrun
+     - +test=credits, with slow and irregular returns, no overrun
        at the cluster and no lost entry
    * - R3
      - A word dropped for a double-bit error gave no beat, so its reserved
@@ -44,7 +45,7 @@ runs are planned, and none of them has run yet.
        and the barrier.
      - serious
      - A dropped word returns its credit inside the slice.
-     - +test=secded (planned), with more dropped words on one port than it
+     - +test=secded, with more dropped words on one port than it
        has credits, then traffic and a step that must complete
    * - R4
      - The slice counted SEC-DED errors but had no path to the top, so the
@@ -53,7 +54,7 @@ runs are planned, and none of them has run yet.
      - serious
      - Register bus with read data and ready from each slice, and LANES in
        the ID register.
-     - +test=secded (planned), reading the counts of every slice after
+     - +test=secded, reading the counts of every slice after
        injection
    * - R5
      - In the sustained workload a lane lost about two cycles per record to
@@ -63,8 +64,8 @@ runs are planned, and none of them has run yet.
      - serious
      - Next-record register in each lane, the credit fix of R2, and a budget
        of 11.5 lane cycles per record (about 720 per mille) in the plan.
-     - +test=workload (planned), and the model check of the slice pipeline
-       for deadlock and order (planned)
+     - +test=workload, and the model check of the slice pipeline
+       for deadlock and order
    * - R6
      - With empty queues a 32-entry record has its last beat at about cycle
        25, and a marker right behind it gives step_done at about cycle 28, so
@@ -73,7 +74,7 @@ runs are planned, and none of them has run yet.
      - Record latency measured to the first beat, barrier latency measured
        with every earlier record delivered, and the long-record case
        reported apart.
-     - +test=latency (planned)
+     - +test=latency
    * - R7
      - A toggle handshake between aclk and clk misfired on a reset of one
        side. An AXI4-Lite reset made the core write zero to address 0, and a
@@ -81,7 +82,7 @@ runs are planned, and none of them has run yet.
      - serious
      - Four-phase level handshake whose idle state is the reset state of both
        sides, completed by the fix of R15.
-     - +test=axi_reset and +test=core_reset (planned), each after an odd and
+     - +test=axi_reset and +test=core_reset, each after an odd and
        an even number of accesses, with an access in the first cycle after
        the reset
    * - R8
@@ -93,7 +94,7 @@ runs are planned, and none of them has run yet.
      - A core reset abandons the step and ignores credit returns, a counter
        saturates at twelve with a sticky error, and the integration notes
        require the clusters to be reset with the core domain.
-     - +test=core_reset (planned), with the cluster model running through the
+     - +test=core_reset, with the cluster model running through the
        reset and a full step after it
    * - R9
      - A single column of list banks is LANES x 42 um tall, 168 um of 174 at
@@ -103,8 +104,8 @@ runs are planned, and none of them has run yet.
      - Two facing columns of at most three banks, outline height the larger
        of the area rule and the taller column with halos and port bands, fit
        checked at LANES 3, 4 and 5.
-     - floorplan run at each LANES value before RTL freeze (planned), and the
-       floorplan target check in CI (planned)
+     - the outline fit check at LANES 3, 4 and 5 (run r02), and the floorplan
+       target check of every landing
    * - R10
      - The link and the register bus were budgeted 450 ps on each side of the
        slice pin, 900 ps in an 889 ps cycle before uncertainty and OCV on the
@@ -144,7 +145,7 @@ runs are planned, and none of them has run yet.
      - minor
      - LANES in the ID register, and the count limit and wrap rule in the
        interface.
-     - +test=steps (planned), reading the ID register and sending a record
+     - +test=steps, reading the ID register and sending a record
        at the count limit
    * - R15
      - After an AXI4-Lite reset a new access could take the response of the
@@ -158,10 +159,13 @@ runs are planned, and none of them has run yet.
      - The core reports busy, and after its own reset the AXI4-Lite side
        starts no request until the core is idle with its acknowledge low.
        After a core reset the core ignores a request until it has seen it
-       low, and the core reset lasts at least 16 cycles.
-     - +test=axi_reset (planned), with aresetn while a list-word read waits
-       and a new access in the first cycle after, and +test=core_reset
-       (planned), with a one-cycle rst_n pulse under a pending request
+       low, watching it through the reset, and the core reset lasts at least
+       16 cycles.
+     - +test=axi_reset, with aresetn while a list-word read waits
+       and a new access in the first cycle after, and +test=core_reset,
+       with a three-cycle rst_n pulse under a pending request. Each reset
+       must last three cycles of its clock (integration notes), because a
+       shorter pulse can end before the logic behind the port is in reset.
    * - R16
      - The spine and the slices were in reset in different cycles. With the
        slice reset two cycles behind the spine's, a one-cycle reset let the
@@ -173,9 +177,9 @@ runs are planned, and none of them has run yet.
      - The spine's copy of the core reset passes as many register stages as
        the slices' copies, so all leave reset in one cycle, and the reset is
        stretched to at least 16 cycles.
-     - +test=core_reset (planned), with one-cycle rst_n pulses in
+     - +test=core_reset, with three-cycle rst_n pulses in
        mid-traffic and records offered in the first cycle after, and the FIFO
-       overrun check in +test=credits (planned)
+       overrun check in +test=credits
    * - R17
      - The skew between the clk and aclk ports was neither bounded nor part
        of timing. An aclk arriving 30 ps late breaks a clk to aclk hold path

@@ -295,6 +295,13 @@ rules keep a reset of one side from starting, repeating or misdirecting an
 access. After its own reset, the AXI4-Lite side starts no request until the
 core reports that it has no access outstanding and its acknowledge is low.
 After a core reset, the core ignores a request until it has seen it low once.
+The core watches the request through its own reset, so a request that is low
+during the reset may be served in the first cycle after it. The protocol
+models (described in *Mooneye-NX protocol models*) fix three further rules:
+a bucket read in flight holds its cluster for the dispatcher, a credit
+counter takes a clu_credit return and a dropped-word return in the same cycle
+(it can rise by two), and step_done clears only the markers and the record
+flag, so link credits in flight carry over into the next step.
 
 Resets are active low and asynchronous at the ports. rst_n passes a two-flop
 synchronizer on clk and a stretcher that keeps the internal core reset

@@ -78,7 +78,8 @@ module nx_register_file
   // access sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed <= 1'b0;
+      // the request is watched through the reset, so one raised in the first cycle after it is served
+      armed <= ~request;
       core_busy <= 1'b0;
       acknowledge <= 1'b0;
       reg_valid <= '0;
