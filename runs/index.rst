@@ -44,15 +44,15 @@ counts need routing, which has not been run yet.
      - 15,408
      - 88.02 x 176.04
    * - r02
-     - f6a3104
+     - e9f0c63
      - top
      - placement
-     - 68.3
+     - 80.3
      - 0
      - not run
      - not run
      - not run
-     - 22,267
+     - 20,756
      - 821.81 x 182.52
 
 Records: r01 (first synthesis by LANES), r02 (first placement of both levels).

@@ -4,8 +4,8 @@ r02: first placement of both levels
 
 Both levels were synthesized, floorplanned, given their grids, scan-swapped,
 stitched and placed with timing-driven repair at LANES 5, the slice at commit
-7659478 and the top at commit f6a3104, which adds 5 ps of clock-port skew to
-the paths between clk and aclk.
+7659478 and the top at commit e9f0c63, with 5 ps of clock-port skew added to the
+paths between clk and aclk.
 The top used the slice's abstract and its SS timing view written from the
 placed slice, so its clock latency inside the slice is zero. Clocks are ideal.
 
@@ -20,10 +20,10 @@ Results
      - nx_exchange
    * - cells at synthesis
      - 14,149 (3,902 registers)
-     - 10,452 with the slices as black boxes
+     - 10,477 with the slices as black boxes
    * - placed cells, without taps
      - 15,408
-     - 22,267, of them about 7,500 port buffers
+     - 20,756, of them about 7,500 port buffers
    * - taps and end caps
      - 3,418
      - 12,559
@@ -35,13 +35,13 @@ Results
      - 12.4% of the area the slices leave free
    * - setup WNS / TNS at SS (ps)
      - +79.3 / 0
-     - +68.3 / 0
+     - +80.3 / 0
    * - bank arbitration loop slack (ps)
      - 134.5
      - n/a
    * - register read path slack (ps)
      - 79.3 (to the port)
-     - 133.5
+     - 93.6
    * - SLVT share
      - 0%
      - 0%
@@ -57,8 +57,8 @@ budget (612 ps outside, so 250 ps inside), with 79.3 ps to spare. The place
 stage also reports it as the register read path, because the script counts
 every path into or out of the slice registers. The register read path that
 revision b0 lengthens lies at the top, from the request address to the
-register file's response register, and keeps 133.5 ps, above the 90 ps of
-ECO room.
+register file's response register, and keeps 93.6 ps, just above the 90 ps
+of ECO room.
 
 Scan outputs at the top
 =======================

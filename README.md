@@ -23,7 +23,7 @@ runs come next. Open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 889 ps at SS with OCV | slice +79.3 ps, top +68.3 ps placed WNS (ideal clocks) | r02 |
+| core clock | 889 ps at SS with OCV | slice +79.3 ps, top +80.3 ps placed WNS (ideal clocks) | r02 |
 | sustained throughput | at least 625 per mille | 778 per mille | bench workload |
 | record latency | at most 16 cycles | 11 cycles | bench latency |
 | barrier latency | at most 22 cycles | 8 cycles | bench latency |
@@ -31,13 +31,13 @@ runs come next. Open items are listed in `signoff/pending`.
 | channels between slices | at most 12 um | 11.95 um | r02 |
 | slice outline | twice as tall as wide | 88.02 x 176.04 um | r02 |
 | SLVT share | at most 32% of cells | 0% at both levels | r02 |
-| cells | 23,000 a slice, 17,000 top (plan) | 14,149 a slice, 10,452 top at synthesis | r01, r02 |
+| cells | 23,000 a slice, 17,000 top (plan) | 14,149 a slice, 10,477 top at synthesis | r01, r02 |
 | static IR drop | 1% slice + 1% top | not run | |
 | hold, routing, DRC, LVS | clean | not run | |
 | ECO disturbance | 400 a slice, 200 top | not started | |
 
 Figures come from commit 5b29b09 (bench), commit 7659478 (slice layout) and
-commit f6a3104 (top layout). The run
+commit e9f0c63 (top layout). The run
 records in `runs/` give the reports behind them.
 
 ## Building and testing
