@@ -47,6 +47,13 @@ cluster ports 1,464, SEC-DED correction 1,420, record FIFO 1,237, registers
 1,187, bucket sorter 1,019, credit counters 337, trace pipeline 256,
 dispatcher 178 and bank arbiter 166.
 
+At LANES 5, synthesized with registers kept by name (commit 7659478), the
+slice has 14,149 cells flat. With the hierarchy kept for counting (14,472
+cells) they split as: list read 2,802, fan-out lanes 2,380, SEC-DED
+correction 1,772, scatter crossbar 1,494, cluster ports 1,464, registers
+1,204, record FIFO 1,091, bucket sorter 1,051, credit counters 348, bank
+arbiter 306, trace pipeline 256 and dispatcher 187.
+
 Decision
 ========
 
