@@ -43,7 +43,9 @@
       "+test=credits +seed=1",
       "+test=credits +seed=2",
       "+test=steps +seed=1",
-      "+test=limit"
+      "+test=limit",
+      "+test=errors +seed=1",
+      "+test=stall +seed=1"
     ],
     "instance": "dut.u_slice0"
   },

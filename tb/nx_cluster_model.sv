@@ -15,6 +15,7 @@ module nx_cluster_model
   int slow_low = 0;
   int slow_high = 0;
   bit hold = 0;
+  logic [63:0] held_ports = '0;
 
   int due [CLUSTERS][$];
   int outstanding [CLUSTERS];
@@ -40,6 +41,10 @@ module nx_cluster_model
 
   function automatic void set_hold(bit value);
     hold = value;
+  endfunction
+
+  function automatic void set_held_ports(logic [63:0] ports);
+    held_ports = ports;
   endfunction
 
   // the clusters are reset with the core, so credits for beats sent before the
@@ -96,11 +101,14 @@ module nx_cluster_model
     for (int c = 0; c < CLUSTERS; c++) begin
       clu_credit[c] <= 1'b0;
       late_pulse[c] <= 1'b0;
-      if (!hold && late[c] > 0) begin
+      if (hold || held_ports[c]) begin
+        continue;
+      end
+      if (late[c] > 0) begin
         late[c]--;
         clu_credit[c] <= 1'b1;
         late_pulse[c] <= 1'b1;
-      end else if (!hold && due[c].size() > 0 && due[c][0] <= cycle + 1) begin
+      end else if (due[c].size() > 0 && due[c][0] <= cycle + 1) begin
         void'(due[c].pop_front());
         clu_credit[c] <= 1'b1;
       end

@@ -9,6 +9,8 @@ module nx_tb;
   localparam int RECORD_LATENCY_BOUND = 16;
   localparam int BARRIER_LATENCY_BOUND = 22;
   localparam int SUSTAINED_BOUND = 625;
+  localparam int BUCKET_RECORDS = 64;
+  localparam int WORD_BITS = 64;
 
   // reset levels change a little after the edge, because a change at the
   // edge itself races the design's flops in some simulators
@@ -212,6 +214,12 @@ module nx_tb;
 
   // watchdog and error limit
   initial begin
+    // the error sweep writes every list bank of every slice one word at a
+    // time, which takes about 45,000 cycles
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "errors") begin
+      watchdog_cycles = 80000;
+    end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     repeat (watchdog_cycles) @(posedge clk);
     report_error($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
@@ -960,6 +968,122 @@ module nx_tb;
     $display("count of %0d delivered in %0d cycles", count_limit(), u_scoreboard.last_beat_cycle - u_scoreboard.last_accept_cycle);
   endtask
 
+  // a single-bit error at every position of every list bank
+  task automatic test_errors();
+    logic [63:0] clean;
+    logic [63:0] raw;
+    logic [63:0] loaded;
+    int pointer;
+    int steps;
+    int words = WORD_BITS * lanes;
+    int port_words = words / PORTS;
+    clear_expected_counts();
+    u_cluster.set_delay(4, 4);
+
+    // row b holds the word with bit b flipped, in every bank
+    for (int s = 0; s < SLICES; s++) begin
+      clean = encode_word(random_entries());
+      loaded = ~clean;
+      for (int b = 0; b < WORD_BITS; b++) begin
+        raw = clean ^ (64'h1 << b);
+        if (raw[31:0] !== loaded[31:0]) begin
+          slice_write(s, LIST_DATA_LO, raw[31:0]);
+        end
+        if (raw[63:32] !== loaded[63:32]) begin
+          slice_write(s, LIST_DATA_HI, raw[63:32]);
+        end
+        loaded = raw;
+        for (int k = 0; k < lanes; k++) begin
+          pointer = (b << 3) | k;
+          slice_write(s, LIST_CTRL, {OP_WRITE_RAW, 19'd0, pointer[10:0]});
+          store_word(s, pointer, OP_WRITE_RAW, raw);
+        end
+      end
+    end
+
+    // each port walks an eighth of its slice's words
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        u_producer.push((s + p) % PRODUCERS, make_record(PORTS * s + p, pointer_of_address(p * port_words),
+                                                          2 * port_words, random32()));
+      end
+    end
+    wait_idle(3000);
+    for (int s = 0; s < SLICES; s++) begin
+      check_counters(s);
+    end
+
+    // markers right behind the only record of a step, in every slice
+    for (int s = 0; s < SLICES; s++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        steps = u_scoreboard.steps;
+        u_producer.push((s + gap) % PRODUCERS, make_record(PORTS * s + (s + gap) % PORTS,
+                                                            pointer_of_address(random_below(words - 16)), 32,
+                                                            random32()));
+        wait_cycles(gap);
+        push_markers();
+        wait_steps(steps + 1, 400);
+      end
+    end
+  endtask
+
+  // a held port fills its bucket, then the record fifo and the link of its slice
+  task automatic test_stall();
+    logic [63:0] held = '0;
+    int words = region_words(2);
+    int port;
+    prepare_lists(8'hFF, 0, words);
+    u_cluster.set_delay(4, 4);
+
+    // one held port in every slice, and other ports queued behind it
+    for (int s = 0; s < SLICES; s++) begin
+      port = PORTS * s + (s + 3) % PORTS;
+      held[port] = 1'b1;
+      for (int i = 0; i < CLUSTER_CREDITS + BUCKET_RECORDS + 2 * LINK_CREDITS + 8; i++) begin
+        u_producer.push(s, random_record(port, 0, words));
+      end
+      for (int i = 0; i < 16; i++) begin
+        u_producer.push(s, random_record(PORTS * s + random_below(PORTS), 0, words));
+      end
+    end
+    u_cluster.set_held_ports(held);
+    wait_cycles(400);
+    for (int s = 0; s < SLICES; s++) begin
+      if (u_producer.pending(s) == 0) begin
+        report_error($sformatf("producer %0d sent every record while a port of slice %0d was held", s, s));
+      end
+    end
+    u_cluster.set_held_ports('0);
+    wait_idle(3000);
+
+    // core resets while records stream into one held port of every slice, so
+    // each reset meets bucket writes in flight, on another port each time
+    for (int round = 0; round < PORTS; round++) begin
+      held = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        port = PORTS * s + (s + round) % PORTS;
+        held[port] = 1'b1;
+        for (int i = 0; i < BUCKET_RECORDS; i++) begin
+          u_producer.push(s, random_record(port, 0, words));
+        end
+      end
+      u_cluster.set_held_ports(held);
+      wait_cycles(40);
+      align_reset(4);
+      core_reset(4, 0);
+      u_cluster.set_held_ports('0);
+    end
+
+    // every port again after the reset
+    for (int i = 0; i < 3; i++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        u_producer.push(c % PRODUCERS, random_record(c, 0, words));
+      end
+    end
+    wait_idle(1000);
+    close_step(400);
+  endtask
+
   task automatic spare_check();
     if (revision_b0) begin
       axi_check(SPARE_ADDRESS, 32'(u_scoreboard.take_skipped_count()));
@@ -1000,6 +1124,8 @@ module nx_tb;
       "credits": test_credits();
       "steps": test_steps();
       "limit": test_limit();
+      "errors": test_errors();
+      "stall": test_stall();
       default: report_error($sformatf("no test named %s", test_name));
     endcase
 
@@ -1010,6 +1136,9 @@ module nx_tb;
     wait_cycles(4);
     if (u_cluster.outstanding_total() != 0) begin
       report_error($sformatf("%0d credits never returned", u_cluster.outstanding_total()));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      check_counters(s);
     end
     end_run();
   end
