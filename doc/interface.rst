@@ -161,7 +161,9 @@ Cluster beat
 Each cluster port has two valid bits. The lower qualifies entry 0 and the
 upper entry 1, and a beat is any cycle in which either is set. A beat with one
 entry has the valid bits 2'b01, and its entry 1 bits are free. Every word that
-is not dropped gives one beat.
+is not dropped gives one beat. Between beats, and through a core reset, a
+port's data bits keep the value of its last beat, so that the wires to the
+cluster do not toggle while the port is idle.
 
 Top ports
 =========

@@ -195,6 +195,21 @@ module nx_tb;
     end
   end
 
+  // cluster data holds between beats
+  logic [BEAT_WIDTH*CLUSTERS-1:0] last_data;
+  int data_edges = 0;
+
+  always @(posedge clk) begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (enable && data_edges >= 1 && clu_valid[2 * c +: 2] == 2'b00
+          && clu_data[BEAT_WIDTH * c +: BEAT_WIDTH] !== last_data[BEAT_WIDTH * c +: BEAT_WIDTH]) begin
+        report_error($sformatf("clu_data of cluster %0d changed without a beat", c));
+      end
+    end
+    last_data = clu_data;
+    data_edges++;
+  end
+
   // background traffic
   bit feeding = 0;
   int feed_base = 0;
