@@ -21,9 +21,10 @@ module nx_cluster_port
     end
   end
 
+  // a word still in the pipeline at reset must not move the idle data
   nx_clock_gate u_data_gate (
     .clk(clk),
-    .enable(load),
+    .enable(load & rst_n),
     .test_enable(scan_en),
     .gated_clk(data_clock)
   );
