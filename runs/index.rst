@@ -55,4 +55,28 @@ counts need routing, which has not been run yet.
      - 20,756
      - 821.81 x 182.52
 
-Records: r01 (first synthesis by LANES), r02 (first placement of both levels).
+   * - r04
+     - 71e39a5
+     - slice
+     - placement
+     - 112.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,303
+     - 88.02 x 176.04
+   * - r04
+     - 71e39a5
+     - top
+     - placement
+     - 58.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,763
+     - 821.81 x 182.52
+
+Records: r01 (first synthesis by LANES), r02 (first placement of both
+levels), r03 (simulation speed), r04 (mutants and the landing state).

@@ -23,27 +23,31 @@ runs come next. Open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 889 ps at SS with OCV | slice +79.3 ps, top +80.3 ps placed WNS (ideal clocks) | r02 |
+| core clock | 889 ps at SS with OCV | slice +112.3 ps, top +58.0 ps placed WNS (ideal clocks) | r02 |
+| ECO room | 90 ps on the bank loop and the register read path | 126.0 ps (slice loop), 165.6 ps (top read path) | r02 |
 | sustained throughput | at least 625 per mille | 778 per mille | bench workload |
 | record latency | at most 16 cycles | 11 cycles | bench latency |
 | barrier latency | at most 22 cycles | 8 cycles | bench latency |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30 drawn, 17 of 20 in control logic | CI |
 | slice utilization | 46% (routed) | 47.3% placed | r02 |
 | channels between slices | at most 12 um | 11.95 um | r02 |
 | slice outline | twice as tall as wide | 88.02 x 176.04 um | r02 |
 | SLVT share | at most 32% of cells | 0% at both levels | r02 |
-| cells | 23,000 a slice, 17,000 top (plan) | 14,149 a slice, 10,477 top at synthesis | r01, r02 |
+| cells | 23,000 a slice, 17,000 top (estimate) | 14,105 a slice, 10,449 top at synthesis | r01, r02 |
 | static IR drop | 1% slice + 1% top | not run | |
 | hold, routing, DRC, LVS | clean | not run | |
 | ECO disturbance | 400 a slice, 200 top | not started | |
 
-Figures come from commit 5b29b09 (bench), commit 7659478 (slice layout) and
-commit e9f0c63 (top layout). The run
-records in `runs/` give the reports behind them.
+Figures come from commit 71e39a5, the bench's from the sign-off command's
+bench check and the rest from the flow that `make test` runs. The run records
+in `runs/` give the reports behind them. LANES is 5, the accepted value
+nearest the cell estimate (run r01), so the design holds 72 SRAM macros
+rather than the 64 of the plan's LANES 4.
 
 ## Building and testing
 
 `make test` runs the checks of every landing: the sign-off command on the
-lock, the design file and the testbench; the slice flow through placement,
+lock, the design file, the testbench and its mutants; the slice flow through placement,
 its equivalence proof against the RTL and its floorplan checks; the top flow
 through placement and its floorplan check; and the early sign-off runs of
 both levels. `.ci/run` calls it. `make model` runs the protocol models.
