@@ -343,8 +343,8 @@ and the test ports. The channels between slices are at most 12 um wide and
 hold the link repeaters, the reset and register-bus buffers and the top's
 grid. A strip of about 3 um along the north and south edges holds the top's
 port buffers. Cluster and trace pins of the top sit directly above and below
-the slice pins they connect to. At LANES 4 the strip is planned at about
-806 um by 180 um.
+the slice pins they connect to. With the LANES 5 outline the strip is
+821.81 um by 182.52 um (run r04).
 
 Slice organisation
 ------------------
@@ -665,8 +665,19 @@ with halos and bands. With two list columns, the bucket column sets the floor,
 and the area rule governs at every LANES value. At LANES 3 the margin is
 within the accuracy of the cell estimate, so the fit is checked at LANES 3, 4
 and 5 with the measured cell area before RTL freeze. Where the column wins,
-the outline follows the column and utilization falls below 46%. The measured
-cell area and the outline chosen from it are given in the run table.
+the outline follows the column and utilization falls below 46%.
+
+The first full synthesis at LANES 5 (run r02) gave 2,182 um\ :sup:`2` of
+cells, and the swap of its 3,902 flops to scan flops adds 285 um\ :sup:`2`.
+With 4,635 um\ :sup:`2` of macros the area rule gives 15,438 um\ :sup:`2`,
+or 87.86 by 175.72 um, which the site and row grid round to an outline of
+88.02 by 176.04 um. In that outline the taller list column with its halos
+and bands needs 158.4 um of height at LANES 5 and 114.2 um at LANES 3 and 4,
+the bucket column 149.5 um, and the three macro columns 75.5 um of width, so
+every accepted LANES value fits. The placed slice fills 47.3% of its core
+(run r04), and the clock tree and hold buffers are still to come, so the
+outline is derived again from the cell area after the first full pass before
+it is fixed at RTL freeze.
 
 Utilization is measured on the routed slice as the area of cells with taps and
 buffers, without fill, plus the macros, over the core area. Its target is 46%.
