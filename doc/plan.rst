@@ -688,9 +688,9 @@ IR drop
 The static drop limit is 2% of 0.63 V, or 12.6 mV per rail. Because the drops
 of the two levels add, the slice grid is allowed 1% (6.3 mV) from its M5
 straps to the cells and macros, and the top grid 1% from its supply to the
-slices' M5 straps. The macros of a slice draw 14.4 mW at LANES 4 (four list
-banks at 2.0 mW and four bucket banks at 1.6 mW), or 22.9 mA, and 16.4 mW at
-LANES 5. The top carries 115 mW of macro power at LANES 4 before any logic.
+slices' M5 straps. The macros of a slice draw 16.4 mW at LANES 5 (five list
+banks at 2.0 mW and four bucket banks at 1.6 mW), or 26.0 mA, and the top
+carries 131 mW of macro power before any logic.
 These figures rest on typical-only macro data and are estimates. Logic power
 is taken from the activity of the sustained workload run, and the measured
 drop of each level is given in the run table.
