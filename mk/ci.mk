@@ -1,6 +1,6 @@
 # checks run on every landing
 CI_OUT := $(BUILD)/signoff/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test test-function test-slice-flow test-top-flow
 

@@ -29,6 +29,7 @@ runs come next. Open items are listed in `signoff/pending`.
 | record latency | at most 16 cycles | 11 cycles | bench latency |
 | barrier latency | at most 22 cycles | 8 cycles | bench latency |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | 29 of 30 drawn, 17 of 20 in control logic | CI |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | CI |
 | slice utilization | 46% (routed) | 47.3% placed | r02 |
 | channels between slices | at most 12 um | 11.95 um | r02 |
 | slice outline | twice as tall as wide | 88.02 x 176.04 um | r02 |
@@ -47,7 +48,7 @@ rather than the 64 of the plan's LANES 4.
 ## Building and testing
 
 `make test` runs the checks of every landing: the sign-off command on the
-lock, the design file, the testbench and its mutants; the slice flow through placement,
+lock, the design file, the testbench, its mutants and its coverage; the slice flow through placement,
 its equivalence proof against the RTL and its floorplan checks; the top flow
 through placement and its floorplan check; and the early sign-off runs of
 both levels. `.ci/run` calls it. `make model` runs the protocol models.
