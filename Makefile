@@ -5,7 +5,7 @@ BUILD := build
 REV ?= a0
 
 include tools/tools.mk
--include tools/top.mk
+include tools/reset_unknowns.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help

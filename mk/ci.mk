@@ -2,12 +2,14 @@
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test test-function test-slice-flow test-top-flow
+.PHONY: test test-function test-reset-unknowns test-slice-flow test-top-flow
 
-test: test-function test-slice-flow test-top-flow
+test: test-function test-reset-unknowns test-slice-flow test-top-flow
 
 test-function:
 	signoff run signoff/nx_exchange.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+test-reset-unknowns: reset-unknowns reset-unknowns-case
 
 test-slice-flow: slice-place eq-slice check-slice-floorplan check-slice-floorplan-case check-slice-outline-case slice-early
 

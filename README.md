@@ -48,7 +48,9 @@ rather than the 64 of the plan's LANES 4.
 ## Building and testing
 
 `make test` runs the checks of every landing: the sign-off command on the
-lock, the design file, the testbench, its mutants and its coverage; the slice flow through placement,
+lock, the design file, the testbench, its mutants and its coverage; a
+four-state run of both levels in which no control output may be unknown after
+reset; the slice flow through placement,
 its equivalence proof against the RTL and its floorplan checks; the top flow
 through placement and its floorplan check; and the early sign-off runs of
 both levels. `.ci/run` calls it. `make model` runs the protocol models.
