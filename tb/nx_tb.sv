@@ -822,12 +822,13 @@ module nx_tb;
       report_error($sformatf("op 3 returned %h, expected %h", raw, list_image[1][40]));
     end
 
-    // a bank beyond LANES writes nothing
+    // a bank beyond LANES writes nothing; the word is read first, since the bench may never have written it
     if (lanes < 8) begin
+      read_list_word(2, 3 * lanes, word);
       slice_write(2, LIST_DATA_LO, 32'hFFFF_FFFF);
       slice_write(2, LIST_CTRL, {OP_WRITE, 19'd0, 8'd2, 3'(lanes)});
       read_list_word(2, 3 * lanes, raw);
-      if (raw !== list_image[2][3 * lanes]) begin
+      if (raw !== word) begin
         report_error($sformatf("a write to bank %0d changed word %0d", lanes, 3 * lanes));
       end
     end
