@@ -67,3 +67,9 @@ output_ns = [0.0, 0.612]
 name = "clu_*"
 input_ns = [0.020, 0.450]
 output_ns = [0.0, 0.450]
+
+# power on the sustained part of the workload run
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
