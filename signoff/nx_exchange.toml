@@ -1,6 +1,9 @@
 include = "signoff/nx_exchange.limits.toml"
 design = "design.json"
 
+# aclk is clk divided by two outside, with rising edges aligned at the ports
+related_clocks = [["aclk", "clk"]]
+
 [vars]
 rev = "a0"
 slice_views = "build/nx_slice/views"
@@ -43,3 +46,27 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.first_stage"]
+reason = "core reset, asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_reset.u_axi_sync.first_stage"]
+reason = "AXI4-Lite reset, asserted asynchronously and released through a two-stage synchronizer on aclk"
+
+# AXI4-Lite corners that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of each response is always low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is not decoded"
