@@ -19,6 +19,7 @@ if {![check_setup -verbose]} {
 # outline
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+# signals route on M2 to M5; M1 holds the rails and the ways into the cells' pins
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 set block [ord::get_db_block]
@@ -40,6 +41,9 @@ proc master_size {master} {
   return [list [expr {double([$cell getWidth]) / $dbu}] [expr {double([$cell getHeight]) / $dbu}]]
 }
 
+# banks stand on the rows (0.27 um) and on the M4 tracks (0.048 um), or the router finds no way into their pins
+set bank_grid 2.16
+
 # list banks, two facing columns
 set list_banks [instances_of fakeram_256x64]
 lassign [master_size fakeram_256x64] list_width list_height
@@ -51,38 +55,43 @@ set far_x 0.0
 set inner_x [expr {round(($list_width + $lanes_band) / 0.054) * 0.054}]
 
 proc place_column {banks x bank_height gap orientation} {
+  set pitch [expr {ceil(($bank_height + $gap) / $::bank_grid - 1e-6) * $::bank_grid}]
   set count [llength $banks]
-  set column [expr {$count * $bank_height + ($count - 1) * $gap}]
-  set top [expr {($::height + $column) / 2}]
-  set i 0
+  set column [expr {($count - 1) * $pitch + $bank_height}]
+  set bottom [expr {round(($::height - $column) / 2 / $::bank_grid) * $::bank_grid}]
+  set i [expr {$count - 1}]
   foreach bank $banks {
-    set y [expr {$top - ($i + 1) * $bank_height - $i * $gap}]
-    set y [expr {round($y / 0.27) * 0.27}]
-    place_macro -macro_name $bank -location [list $x $y] -orientation $orientation -exact
-    incr i
+    place_macro -macro_name $bank -location [list $x [expr {$bottom + $i * $pitch}]] -orientation $orientation -exact
+    incr i -1
   }
 }
 
 # far column is flipped so that its pins face the lanes
 place_column $far_banks $far_x $list_height [expr {2 * $halo}] MY
-place_column $inner_banks $inner_x $list_height [expr {2 * $halo}] R0
+place_column $inner_banks $inner_x $list_height [expr {max(2 * $halo, $inner_channel)}] R0
 
 # bucket banks near the spine, north pair above the record fifo and south pair below
 set bucket_banks [instances_of fakeregfile_128x64]
 lassign [master_size fakeregfile_128x64] bucket_width bucket_height
+# on an odd site no M3 track crosses their 24 nm wide pins; a via dropped onto a pin put its M4 cover against
+# the bank's own supply stripes, 24 nm past the pins
 set bucket_x [expr {$width - $spine_strip - $bucket_width}]
-set bucket_x [expr {round($bucket_x / 0.054) * 0.054}]
-set north_y [expr {$height / 2 + $fifo_gap / 2}]
-set south_y [expr {$height / 2 - $fifo_gap / 2 - 2 * $bucket_height - 2 * $halo}]
-set positions [list \
-  [expr {$north_y + $bucket_height + 2 * $halo}] $north_y \
-  [expr {$south_y + $bucket_height + 2 * $halo}] $south_y]
+set bucket_site [expr {int(floor($bucket_x / 0.054 + 1e-6))}]
+set bucket_x [expr {($bucket_site - 1 + $bucket_site % 2) * 0.054}]
+
+# the M5 straps pass half a pitch either side of their pin edge, because the straps' via stacks in the halo
+# shut the pins in when they come within half a micron
+set strap_offset [expr {fmod($bucket_x + $strap_pitch / 2, $strap_pitch)}]
+set bucket_pitch [expr {ceil(($bucket_height + 2 * $halo) / $bank_grid - 1e-6) * $bank_grid}]
+set north_y [expr {ceil(($height / 2 + $fifo_gap / 2) / $bank_grid) * $bank_grid}]
+set south_y [expr {floor(($height / 2 - $fifo_gap / 2 - $bucket_pitch - $bucket_height) / $bank_grid) * $bank_grid}]
+set positions [list [expr {$north_y + $bucket_pitch}] $north_y [expr {$south_y + $bucket_pitch}] $south_y]
 foreach bank $bucket_banks y $positions {
-  set y [expr {round($y / 0.27) * 0.27}]
   place_macro -macro_name $bank -location [list $bucket_x $y] -orientation R0 -exact
 }
 
 # hold buffer room: a strip at each pin edge held at half density, five buffers per input
+set strips {}
 set endcap_width [lindex [master_size TAPCELL_ASAP7_75t_R] 0]
 set site 0.054
 foreach inst [$block getInsts] {
@@ -105,11 +114,14 @@ foreach inst [$block getInsts] {
   if {[$inst getOrient] eq "MY"} {
     set start [expr {ceil(($x2 + $halo) / $site) * $site + $endcap_width + $site}]
     set region [list $start $y1 [expr {min($start + $strip, $width)}] $y2]
+    set outward 1
   } else {
     set end [expr {floor(($x1 - $halo) / $site) * $site - $endcap_width - $site}]
     set region [list [expr {max($end - $strip, 0)}] $y1 $end $y2]
+    set outward -1
   }
   create_blockage -region $region -max_density $hold_strip_density
+  lappend strips [list $region $outward]
 }
 
 # port registers fenced at their pins
@@ -154,6 +166,31 @@ fence spine [list [expr {$width - $spine_strip}] $spine_y1 $width $spine_y2] {^(
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
+# a tap column that crosses a hold buffer strip moves just past the strip's far side, because the placement
+# check refuses fixed cells under a blockage; the move is a few microns, well inside the tap spacing
+foreach strip $strips {
+  lassign $strip region outward
+  lassign [lmap value $region {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+      continue
+    }
+    set site_width [expr {round($site * $dbu)}]
+    if {$outward > 0} {
+      set x [expr {(($x2 + $site_width - 1) / $site_width) * $site_width}]
+    } else {
+      set x [expr {(($x1 - [$box dx]) / $site_width) * $site_width}]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 source flow/slice/pdn.tcl
 
 # trace pins over the far column, each output straight below its input
@@ -188,27 +225,7 @@ for {set bit 0} {$bit < 64} {incr bit} {
   set trace_x [expr {$x + $trace_pitch}]
 }
 
-# cluster ports 0 to 3 north and 4 to 7 south, above and below their registers
-for {set port 0} {$port < 8} {incr port} {
-  set pins [list "clu_valid\[[expr {2 * $port}]\]" "clu_valid\[[expr {2 * $port + 1}]\]" "clu_credit\[$port\]"]
-  for {set bit 0} {$bit < 88} {incr bit} {
-    lappend pins "clu_data\[[expr {88 * $port + $bit}]\]"
-  }
-  set edge [expr {$port < 4 ? "top" : "bottom"}]
-  set x1 [expr {$port_x + ($port % 4) * $port_span}]
-  set_io_pin_constraint -pin_names $pins -region $edge:$x1-[expr {$x1 + $port_span}]
-}
-
-# link, register bus, clock, reset and scan enable pins face the spine
-set spine_pins [get_ports {clk rst_n rec_* reg_* bar_done scan_en}]
-set_io_pin_constraint -pin_names $spine_pins -region right:$spine_y1-$spine_y2
-
-# scan chain pins at the south end of the spine edge, nearest the parent's scan ports
-set scan_pin_span 4.0
-set_io_pin_constraint -pin_names [get_ports {scan_in[*] scan_out[*]}] \
-  -region right:$port_band-[expr {$port_band + $scan_pin_span}]
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+source flow/slice/pins.tcl
 
 # grid joined
 check_power_grid -net VDD -floorplanning

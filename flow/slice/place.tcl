@@ -1,9 +1,12 @@
 source flow/slice/libraries.tcl
 set out $::env(SLICE_STAGE_DIR)
 
+source flow/slice/settings.tcl
+
 read_db $::env(SLICE_FLOORPLAN)
 read_sdc $::env(SLICE_SDC)
 source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -47,8 +50,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $clock_gates"
 
-# first placement, for the chain order only
-global_placement -density 0.6 -skip_io
+# first placement, for the chain order, and the pins again beside the cells they serve
+global_placement -density $placement_density -skip_io
+source flow/slice/pins.tcl
 
 # two chains, east and west of the median x; each runs north from the scan pins at the south end of the
 # spine edge through every other band of flops and comes back through the bands between, so both of its
@@ -127,18 +131,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# every input that switches meets a buffer first, as sign-off asks; clu_credit and reg_valid went straight
+# into gates
+buffer_ports -inputs
+
 # scan_en reaches every scan flop and clock gate; the fanout limit makes repair build its buffer tree
 set_max_fanout 32 [current_design]
 
 # timing-driven placement and repair
-global_placement -timing_driven -density 0.6 -skip_io
+global_placement -timing_driven -density $placement_density -skip_io
 estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
 
 # repair aims at 90 ps everywhere, the room that the bank arbitration loop and the register read path keep for the ECO
-repair_timing -setup -setup_margin 90
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect
 
@@ -150,46 +158,7 @@ if {![check_setup -verbose]} {
   error "constraints leave ports or endpoints open"
 }
 
-# timing at the slow corner
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 10 -format end
-report_checks -path_delay max -fields {slew cap fanout}
-
-# room kept for the arbitration change on the bank loop and the register read path
-set loop {^(g_lane\[\d+\]\.u_lane|u_bank_arbiter|g_credit\[\d+\]\.u_credit)\.}
-set reading {^u_registers\.}
-set loop_pins {}
-set reading_pins [get_ports {reg_ready reg_read_data[*]}]
-foreach pin [all_registers -data_pins] {
-  set name [string map {\\ ""} [get_full_name $pin]]
-  if {[regexp $loop $name]} {
-    lappend loop_pins $pin
-  } elseif {[regexp $reading $name]} {
-    lappend reading_pins $pin
-  }
-}
-foreach {group pins} [list "bank arbitration loop" $loop_pins "register read path" $reading_pins] {
-  set path [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1] 0]
-  puts "slack of the $group: [format %.1f [get_property $path slack]] ps"
-  report_checks -to $pins -path_delay max
-}
-
-# thresholds and area
-set cells 0
-set fast_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr fast_cells
-  }
-}
-puts "cells $cells, of them SLVT [format %.1f [expr {100.0 * $fast_cells / $cells}]] %"
-report_design_area
+source flow/slice/report.tcl
 
 write_db $out/placed.odb
 write_def $out/placed.def

@@ -1,6 +1,6 @@
 # outline, fixed at freeze
-set width 88.02
-set height 176.04
+set width 90.99
+set height 181.98
 
 # macro keep-out ring, and bands between and around the macro columns
 set halo 1.08
@@ -9,6 +9,13 @@ set lanes_band 24.0
 set spine_strip 5.4
 set fifo_gap 8.64
 
+# east-west wires between the lanes and the dispatcher, the registers and the record fifo pass the inner list
+# column between its banks
+set inner_channel 10.8
+
+# M5 supply straps, which are also the block's supply pins; the floorplan sets their offset by the bucket banks
+set strap_pitch 5.4
+
 # spine pins stay on the middle of the east edge, around the record fifo
 set spine_pin_span 80.0
 
@@ -16,3 +23,25 @@ set spine_pin_span 80.0
 set hold_buffers_per_input 5
 set hold_buffer_area 0.0729
 set hold_strip_density 50
+
+# placement; at 0.6 the cells at the mouths of the inner channel and along the bucket banks stood 60 to 65 %
+# dense, and the router left markers there
+set placement_density 0.5
+
+# clock tree and repair
+set tree_skew 20
+set tree_slew 50
+set bank_clock_cell BUFx12f_ASAP7_75t_R
+set setup_margin 90
+set hold_margin 10
+set port_driver_size 4
+
+# routing; hold at the fast corner read 2 to 4 ps less after extraction than on global routes, and a margin of
+# 15 took the routed slice past 46 %
+set route_hold_margin 12
+set layer_adjustment 0.25
+
+# M2 also carries the ways into the cells' pins, and most markers the router left were end-of-line rules there
+set m2_adjustment 0.4
+set largest_route_miss 10
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -2,7 +2,7 @@ source flow/slice/libraries.tcl
 set out $::env(SLICE_STAGE_DIR)
 set corner $::env(SLICE_CORNER)
 
-read_db $::env(SLICE_PLACED)
+read_db $::env(SLICE_ROUTED)
 
 # the parent drives the ports, so the view leaves the drivers out
 set source [open $::env(SLICE_SDC)]
@@ -15,9 +15,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $sink
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SLICE_SPEF)
 
 write_timing_model -library_name nx_slice_$corner $out/nx_slice_$corner.lib
 if {$corner eq "slow"} {
