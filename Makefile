@@ -6,6 +6,7 @@ REV ?= a0
 
 include tools/tools.mk
 include tools/reset_unknowns.mk
+include tools/scan_shift.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help

@@ -129,6 +129,8 @@ $(SLICE_DIR)/final.def: $(SLICE_DIR)/final/inputs.sha $(SLICE_DIR)/route/route.o
 	  $(call LAYOUT_CORNERS,flow/slice/finish.tcl,placement power_grid routed clocked timed,$(SLICE_DIR)/final/finish.log) \
 	  > /dev/null || { tail -20 $(SLICE_DIR)/final/finish.log; rm -f $@; exit 1; }
 
+$(SLICE_DIR)/place/placed.v: $(SLICE_DIR)/place/placed.def ;
+
 $(SLICE_DIR)/final.v $(SLICE_DIR)/final_slow.spef $(SLICE_DIR)/final_typical.spef $(SLICE_DIR)/final_fast.spef: $(SLICE_DIR)/final.def ;
 
 # layout stream; the banks have no layout in the kit, only their abstracts
