@@ -42,6 +42,11 @@ if {$worst < -$largest_route_miss} {
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
 
 # fill, then the router's own count of what is left
+# the hold buffer strips are blockages for placement alone; left in, they keep fill out and split the rows'
+# n-wells into pieces that reach no tap
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose
