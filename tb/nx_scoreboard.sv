@@ -30,6 +30,10 @@ module nx_scoreboard
   int window_to = -1;
   longint window_entries = 0;
 
+  // most entries that one slice delivered in one cycle
+  int peak_entries = 0;
+  int slice_entries [SLICES];
+
   // step state
   logic [7:0] markers = '0;
   int step_records = 0;
@@ -79,6 +83,15 @@ module nx_scoreboard
 
   function automatic bit idle();
     return pending == 0;
+  endfunction
+
+  function automatic bit cluster_waiting(int c);
+    for (int p = 0; p < PRODUCERS; p++) begin
+      if (expected[c][p].size() > 0) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic int take_skipped_count();
@@ -214,14 +227,23 @@ module nx_scoreboard
       end
 
       // cluster beats
+      for (int s = 0; s < SLICES; s++) begin
+        slice_entries[s] = 0;
+      end
       for (int c = 0; c < CLUSTERS; c++) begin
         if (clu_valid[2 * c +: 2] != 2'b00 && !in_reset) begin
           beats++;
           entries += clu_valid[2 * c +: 2] == 2'b11 ? 2 : 1;
+          slice_entries[c / PORTS] += clu_valid[2 * c +: 2] == 2'b11 ? 2 : 1;
           if (cycle >= window_from && cycle < window_to) begin
             window_entries += clu_valid[2 * c +: 2] == 2'b11 ? 2 : 1;
           end
           check_beat(c, clu_valid[2 * c +: 2], clu_data[88 * c +: 88]);
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_entries[s] > peak_entries) begin
+          peak_entries = slice_entries[s];
         end
       end
 

@@ -745,6 +745,8 @@ module nx_tb;
     int address;
     int single_bits [10] = '{0, 1, 27, 28, 55, 56, 58, 62, 63, 40};
     int double_bits [6][2] = '{'{0, 1}, '{5, 40}, '{55, 63}, '{56, 62}, '{10, 60}, '{27, 28}};
+    // syndromes 63, 70, 127, 100 and 65, which point past d55 with odd parity
+    int triple_bits [5][3] = '{'{61, 60, 10}, '{62, 0, 1}, '{55, 62, 56}, '{29, 62, 63}, '{62, 56, 63}};
     clear_expected_counts();
     feed_words = region_words(12);
     prepare_lists(8'h06, 0, feed_words);
@@ -766,6 +768,17 @@ module nx_tb;
             ^ (64'h1 << double_bits[i][1]);
       write_list_word(1, address, raw, OP_WRITE_RAW);
       u_producer.push(i % PRODUCERS, make_record(9 + (i % 7), pointer_of_address(address), 2, random32()));
+      address++;
+    end
+
+    // triple errors, one word each
+    foreach (triple_bits[i]) begin
+      raw = encode_word(random_entries());
+      for (int k = 0; k < 3; k++) begin
+        raw ^= 64'h1 << triple_bits[i][k];
+      end
+      write_list_word(1, address, raw, OP_WRITE_RAW);
+      u_producer.push(i % PRODUCERS, make_record(8 + (i % PORTS), pointer_of_address(address), 2, random32()));
       address++;
     end
 
@@ -816,10 +829,12 @@ module nx_tb;
       report_error($sformatf("op 1 stored %h, expected %h", raw, encode_word(word[55:0])));
     end
 
-    // a raw read returns the stored word without correction
-    read_list_word(1, 40, raw);
-    if (raw !== list_image[1][40]) begin
-      report_error($sformatf("op 3 returned %h, expected %h", raw, list_image[1][40]));
+    // a raw read returns the stored word without correction, in every bank
+    for (int a = 40; a < 40 + lanes; a++) begin
+      read_list_word(1, a, raw);
+      if (raw !== list_image[1][a]) begin
+        report_error($sformatf("op 3 of word %0d returned %h, expected %h", a, raw, list_image[1][a]));
+      end
     end
 
     // a bank beyond LANES writes nothing; the word is read first, since the bench may never have written it
@@ -982,6 +997,20 @@ module nx_tb;
                                    random32()));
     close_step(4000);
     $display("count of %0d delivered in %0d cycles", count_limit(), u_scoreboard.last_beat_cycle - u_scoreboard.last_accept_cycle);
+
+    // every lane walks the whole memory at once, and once the lanes have
+    // settled on distinct banks the slice runs at its peak
+    u_scoreboard.peak_entries = 0;
+    for (int l = 0; l < lanes; l++) begin
+      u_producer.push(l, make_record(6 * 8 + l, pointer_of_address(random_below(ROWS * lanes)), count_limit(),
+                                     random32()));
+    end
+    close_step(8000);
+    $display("most entries of one slice in one cycle: %0d", u_scoreboard.peak_entries);
+    if (u_scoreboard.peak_entries < 2 * lanes) begin
+      report_error($sformatf("slice 6 peaked at %0d entries in a cycle with %0d lanes walking, expected %0d",
+                             u_scoreboard.peak_entries, lanes, 2 * lanes));
+    end
   endtask
 
   // a single-bit error at every position of every list bank
@@ -1045,9 +1074,14 @@ module nx_tb;
 
   // a held port fills its bucket, then the record fifo and the link of its slice
   task automatic test_stall();
+    int held_roles [4] = '{0, 1, 3, 4};
+    int role_counts [7] = '{32, 32, 20, 32, 32, 2, 2};
     logic [63:0] held = '0;
     int words = region_words(2);
+    int long_words;
     int port;
+    int role [SLICES][PORTS];
+    int waiting;
     prepare_lists(8'hFF, 0, words);
     u_cluster.set_delay(4, 4);
 
@@ -1097,6 +1131,70 @@ module nx_tb;
       end
     end
     wait_idle(1000);
+
+    // a port that keeps its credits stops its own lane and at most the one
+    // record queued behind it there, so every other port of the slice drains
+    long_words = region_words(32);
+    prepare_lists(8'hFF, SECOND_REGION, long_words);
+    for (int round = 0; round < PORTS; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < PORTS; i++) begin
+          role[s][i] = PORTS * s + (round + i) % PORTS;
+        end
+      end
+
+      // long records on four held ports around a shorter one, then two more
+      held = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        foreach (held_roles[i]) begin
+          held[role[s][held_roles[i]]] = 1'b1;
+        end
+      end
+      u_cluster.set_held_ports(held);
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < 7; i++) begin
+          u_producer.push(s, random_record(role[s][i], SECOND_REGION, long_words, role_counts[i]));
+        end
+      end
+      wait_cycles(60);
+
+      // two producers send at once, so the records reach the slice back to
+      // back and the second one queues behind a held port
+      for (int s = 0; s < SLICES; s++) begin
+        u_producer.push(s, random_record(role[s][2], SECOND_REGION, long_words, 2));
+        u_producer.push((s + 4) % PRODUCERS, random_record(role[s][7], SECOND_REGION, long_words, 2));
+      end
+      wait_cycles(30);
+
+      // role 3 stays held, and every other port gets one more record
+      held = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        held[role[s][3]] = 1'b1;
+        for (int i = 0; i < PORTS; i++) begin
+          if (i != 3) begin
+            u_producer.push(s, random_record(role[s][i], SECOND_REGION, long_words, 2));
+          end
+        end
+      end
+      u_cluster.set_held_ports(held);
+      wait_cycles(200);
+      for (int s = 0; s < SLICES; s++) begin
+        waiting = 0;
+        for (int i = 0; i < PORTS; i++) begin
+          if (i != 3 && u_scoreboard.cluster_waiting(role[s][i])) begin
+            waiting++;
+          end
+        end
+        if (s == 0) begin
+          $display("round %0d: %0d ports of slice 0 wait behind held port %0d", round, waiting, role[s][3]);
+        end
+        if (waiting > 1) begin
+          report_error($sformatf("%0d ports of slice %0d wait while only port %0d is held", waiting, s, role[s][3]));
+        end
+      end
+      u_cluster.set_held_ports('0);
+      wait_idle(1000);
+    end
     close_step(400);
   endtask
 
