@@ -668,16 +668,30 @@ and 5 with the measured cell area before RTL freeze. Where the column wins,
 the outline follows the column and utilization falls below 46%.
 
 The first full synthesis at LANES 5 (run r02) gave 2,182 um\ :sup:`2` of
-cells, and the swap of its 3,902 flops to scan flops adds 285 um\ :sup:`2`.
-With 4,635 um\ :sup:`2` of macros the area rule gives 15,438 um\ :sup:`2`,
-or 87.86 by 175.72 um, which the site and row grid round to an outline of
-88.02 by 176.04 um. In that outline the taller list column with its halos
-and bands needs 158.4 um of height at LANES 5 and 114.2 um at LANES 3 and 4,
-the bucket column 149.5 um, and the three macro columns 75.5 um of width, so
-every accepted LANES value fits. The placed slice fills 47.3% of its core
-(run r04), and the clock tree and hold buffers are still to come, so the
-outline is derived again from the cell area after the first full pass before
-it is fixed at RTL freeze.
+cells, and an outline of 88.02 by 176.04 um was set from it for the first
+placement. The first routed pass in that outline (run r05) held
+2,945.5 um\ :sup:`2` of cells with taps, tree and hold buffers. With
+4,634.8 um\ :sup:`2` of macros the area rule gives 16,478.8 um\ :sup:`2`, or
+90.77 by 181.54 um, which the site and row grid round to the outline fixed at
+RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - slice outline
+     - 90.99 x 181.98 um (core equal to the die)
+   * - list macro columns with halos and bands
+     - 160.8 um tall at LANES 5, 124.1 um at LANES 4, 115.4 um at LANES 3
+   * - macro columns with halos
+     - 75.5 um of the 90.99 um width
+   * - routed utilization in that outline
+     - 45.96% (2,975.2 um\ :sup:`2` of cells and taps, run r06)
+
+Every accepted LANES value fits. The RTL is frozen at commit 71e39a5, the last
+change to ``rtl/``, and the outline above belongs to that RTL. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 Utilization is measured on the routed slice as the area of cells with taps and
 buffers, without fill, plus the macros, over the core area. Its target is 46%.
@@ -768,14 +782,25 @@ testbench is self-checking and is written from this specification and
      - AXI4-Lite reset alone with accesses pending, an access in the first
        cycle after it ends
    * - secded
-     - injected single-bit and double-bit errors, the error counters and the
-       credits of dropped words
+     - injected single-bit, double-bit and triple-bit errors, the error
+       counters and the credits of dropped words, raw reads in every bank, and
+       a write beyond LANES
    * - credits
      - slow and irregular credit returns, late credits and link credit
        bounds
    * - steps
      - skipped and back-to-back steps, list writes during traffic, a count at
        its limit and the ID register
+   * - limit
+     - a record at the largest count, then LANES records that each walk the
+       whole list memory, and the slice's peak of 2 x LANES entries in one
+       cycle
+   * - errors
+     - every single-bit position of a word corrected in every bank, with the
+       counters read back
+   * - stall
+     - a held port in every slice, which stops only its own lane and the one
+       record queued behind it, in eight rounds over the ports
 
 The barrier and the credit rules of the links and the cluster ports are
 model-checked before their RTL in two models, one of the messages and one of
