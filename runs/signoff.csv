@@ -1,0 +1,18 @@
+name,figure,value
+nx_slice,bench_barrier_latency_cycles,8
+nx_slice,bench_record_latency_cycles,11
+nx_slice,bench_sustained_permille,778
+nx_slice,bench_window_end_ns,7573
+nx_slice,bench_window_start_ns,5795
+nx_slice,cell_area_um2,2872.11
+nx_slice,core_area_um2,16558.4
+nx_slice,die_area_um2,16558.4
+nx_slice,excepted_endpoints,0
+nx_slice,exceptions,2
+nx_slice,hold_slack_ns,0.009436
+nx_slice,period_ns,0.889
+nx_slice,power_mw,68.8661
+nx_slice,setup_slack_ns,0.086654
+nx_slice,synth_cells,14096
+nx_slice,timed_endpoints,18712
+nx_slice,wire_length_um,250367
