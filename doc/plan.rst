@@ -434,6 +434,60 @@ pins are its M5 straps. The straps over the far list column leave the tracks
 for the trace wires. The top adds horizontal M6 and vertical M7 straps over
 the spine, the channels and the slices, and joins each slice on its M5 straps.
 
+Slice implementation
+====================
+
+The slice's signals and clock route on M2 to M5. M1 carries the rails and the
+wiring into the cells' pins. The SRAM macros stand on a 2.16 um vertical grid,
+so that their M4 pins lie on tracks, and the bucket macros sit on an odd site.
+A 10.8 um channel between the two inner list macros carries the east-west
+wires between the lanes, the dispatcher, the registers and the record FIFO.
+The M5 straps keep 2.7 um clear of the bucket macros' pin edge, where strap
+vias would otherwise shut pins in. Every input port has a buffer, and the
+register-bus output drivers are X4 cells that repair leaves alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - placement density
+     - 0.5
+     - at 0.6 the mouths of the inner channel and the bucket pin edge stood 60
+       to 65% dense and the router left markers there
+   * - clock tree skew and slew bounds
+     - 20 ps, 50 ps at SS
+     - port registers within 30 ps of the mean, clock pin slew under 60 ps at
+       typical
+   * - clock wire values
+     - M5
+     - the trunks run on M5, whose resistance is far below the default estimate
+   * - setup margin
+     - 90 ps at every stage
+     - ECO room on the bank loop and the read path
+   * - hold margin
+     - 10 ps after the tree, 12 ps on global routes
+     - flat timing reads hold inside a block a few ps worse than alone; 12 ps
+       is the most that keeps utilization at 46%
+   * - global route capacity adjustment
+     - 0.25 on M2 to M5, 0.4 on M2
+     - M2 also carries the pin access, where most markers were end-of-line
+       rules
+
+The SRAM clock pins leave the clock net while the tree is built, because the
+tree builder would otherwise give the macros a tree of their own. Each macro
+then gets a BUFx12f of its own beside its clock pin, fed from the net above
+the nearest register leaf with no clock gate behind it. The hold buffer strips
+at the macro pin edges are placement blockages at half density. Tap columns
+that cross a strip move just past its far side, and the blockages are removed
+before fill so that fill closes every row and each n-well reaches a tap.
+
+The kit has no layout for fakeram_256x64 and fakeregfile_128x64, so they are
+empty cells in the slice's GDS, taken as their LEF pins. ASAP7 has one set of
+extraction rules, so the slow, typical and fast parasitics are equal, and the
+corners differ in their cells alone.
+
 Sizes and margins
 =================
 
