@@ -3,9 +3,10 @@ Run table
 =========
 
 Each row is one run of the flow from committed files. Slack is at the SS
-corner with 5% OCV, 27 ps setup uncertainty and ideal clocks, on global-route
-parasitics at the top and placement parasitics in the slice. Overflow and DRC
-counts need routing, which has not been run yet.
+corner with 5% OCV and 27 ps setup uncertainty, hold at FF. Up to r04 the
+clocks are ideal, on global-route parasitics at the top and placement
+parasitics in the slice. From r05 the clocks are propagated through the built
+trees and the parasitics are extracted from the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -78,5 +79,30 @@ counts need routing, which has not been run yet.
      - 20,763
      - 821.81 x 182.52
 
+   * - r05
+     - df7580e
+     - slice
+     - routed, extracted
+     - 76.6
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 18,134
+     - 90.99 x 181.98
+   * - r06
+     - 491d28e
+     - slice
+     - whole sign-off
+     - 86.7
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 18,134
+     - 90.99 x 181.98
+
 Records: r01 (first synthesis by LANES), r02 (first placement of both
-levels), r03 (simulation speed), r04 (mutants and the landing state).
+levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
+outline), r06 (whole sign-off run of the slice). ``runs/signoff.csv`` holds
+the figures that the sign-off command writes with ``--record``.
