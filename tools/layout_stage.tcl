@@ -1,3 +1,4 @@
+source tools/layout_commands.tcl
 if {$::env(LAYOUT_STAGE_CHECKS) ne ""} {
   check_run $::env(LAYOUT_STAGE_CHECKS)
 }

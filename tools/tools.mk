@@ -28,3 +28,10 @@ LAYOUT_CORNERS = LAYOUT_STAGE_SCRIPT=$(1) LAYOUT_STAGE_CHECKS="$(2)" LAYOUT_STAG
 # flat timing across both levels: one timer session a mode and corner, on a script of OpenROAD commands
 FLAT_THREADS ?= 2
 FLAT_TIMER = laypnr -threads $(FLAT_THREADS) -no_splash -exit
+
+# top back end: stages with the slow and fast corners in one session, as LAYOUT_CORNERS, where the shift
+# mode's constraints follow the functional ones in the same session; the timer drops the first mode's
+# constraints when the second mode is made (STA-3451), which is meant
+LAYOUT_TOP_CORNERS = LAYOUT_STAGE_SCRIPT=$(1) LAYOUT_STAGE_CHECKS="$(2)" \
+  LAYOUT_STAGE_ALLOW="STA-1122 STA-1556 STA-3451 DRT-9890 LPN-0085" \
+  laypnr --no-guess -threads $(TOOL_THREADS) -no_splash -log $(3) -exit tools/layout_corners.tcl
