@@ -59,7 +59,7 @@ $(SLICE_DIR)/gds/inputs.sha: FORCE
 	$(call slice_stamp,scripts/stream_gds.py,$(SLICE_LEFS) $(SLICE_CELL_GDS) $(PLATFORM_DIR))
 
 $(SLICE_DIR)/views/inputs.sha: FORCE
-	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/views.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/views.tcl flow/slice/abstract.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 .PHONY: FORCE
 FORCE:

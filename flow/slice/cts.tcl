@@ -9,7 +9,7 @@ source $platform/setRC.tcl
 
 # the platform's clock wire value is a thin layer's; the trunks run on M5
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 puts "bank clock pins taken off the tree: [llength $bank_pins]"
 
 # skew bound for the port registers, and the clock pin slew kept under the typical limit at the slow corner
-clock_tree_synthesis -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none
+bounded_clock_tree $tree_skew $tree_slew -apply_ndr none
 estimate_parasitics -placement
 
 # each bank gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest register leaf

@@ -6,7 +6,7 @@ source flow/slice/settings.tcl
 read_db $::env(SLICE_FLOORPLAN)
 read_sdc $::env(SLICE_SDC)
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -8,7 +8,7 @@ read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 
 # global route, which stops on overflow
 set_routing_layers -signal M2-M5 -clock M2-M5
@@ -53,12 +53,12 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-detailed_route -check_only -output_drc $out/check_drc.rpt
+router_rule_check $out/check_drc.rpt
 set report [open $out/check_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "router violations: $markers"
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"
 
 write_db $out/route.odb
 write_def $out/route.def

@@ -22,5 +22,10 @@ read_spef $::env(SLICE_SPEF)
 
 write_timing_model -library_name nx_slice_$corner $out/nx_slice_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/nx_slice.lef
+  # the abstract blocks its layers 23 nm past the outline, where the supply straps end, which covers the
+  # outer ends of the pins; its blockages are cut back to the outline, and the straps' ends stay as pins
+  set abstract_in $out/nx_slice_abstract.lef
+  set abstract_out $out/nx_slice.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_in
+  source flow/slice/abstract.tcl
 }
