@@ -39,8 +39,16 @@ set core [at_mean_arrival clk]
 set register_clock [at_mean_arrival aclk]
 
 # core ports
-set core_inputs [get_ports {rst_n prod_valid[*] prod_data[*] clu_credit[*] trace_in[*] scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {prod_ready[*] step_done step_skipped clu_valid[*] clu_data[*] trace_out[*] scan_out[*]}]
+# chain 19 runs through the aclk registers, so its two ports count from their clock
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]
+  scan_in[18]}]
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+  scan_out[16] scan_out[17] scan_out[18]}]
+set core_inputs [concat [get_ports {rst_n prod_valid[*] prod_data[*] clu_credit[*] trace_in[*] scan_en test_mode}] $core_chains]
+set core_outputs [concat [get_ports {prod_ready[*] step_done step_skipped clu_valid[*] clu_data[*] trace_out[*]}] \
+  $core_chain_outputs]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
@@ -48,9 +56,9 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # axi4-lite
 set axi_inputs [get_ports {aresetn s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*]
-  s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+  s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready scan_in[19]}]
 set axi_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
-  s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+  s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] scan_out[19]}]
 set_input_delay {*}$register_clock -max 5000 $axi_inputs
 set_input_delay {*}$register_clock -min 0 $axi_inputs
 set_output_delay {*}$register_clock -max 5000 $axi_outputs

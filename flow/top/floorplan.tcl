@@ -1,4 +1,5 @@
 source flow/top/libraries.tcl
+source flow/top/settings.tcl
 set out $::env(TOP_STAGE_DIR)
 
 read_verilog $::env(TOP_NETLIST)
@@ -35,7 +36,8 @@ set strip [expr {$strip_rows * $row_height}]
 set end_margin [expr {56 * $site_width}]
 
 # the spine's north edge carries four producer ports, the register interface and the clocks,
-# one pin every two vertical M5 tracks, plus 2 um at each corner
+# one pin every two vertical M5 tracks, plus 2 um at each corner and the stretches kept clear of
+# the M5 grid straps
 set north_ports [get_ports {prod_valid[0] prod_valid[1] prod_valid[2] prod_valid[3]
   prod_ready[0] prod_ready[1] prod_ready[2] prod_ready[3] prod_data[*] s_axil_* clk aclk rst_n aresetn}]
 set north_count 0
@@ -44,7 +46,9 @@ foreach port $north_ports {
   incr north_count
 }
 set m5_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitch]]
-set spine [expr {ceil(($north_count * 2 * $m5_pitch + 4.0) / $site_width) * $site_width}]
+set strap_keepout [expr {2 * $m5_strap_width + $m5_strap_spacing + 2 * $pin_strap_clearance * $m5_pitch}]
+set pin_span [expr {$north_count * 2 * $m5_pitch / (1.0 - $strap_keepout / $m5_strap_pitch) + $strap_keepout}]
+set spine [expr {ceil(($pin_span + 4.0) / $site_width) * $site_width}]
 
 set slice_rows [expr {int(ceil($slice_height / $row_height))}]
 set die_height [expr {(2 * $strip_rows + $slice_rows) * $row_height}]
@@ -80,7 +84,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # cluster and trace pins
-# each port lands on the die edge straight above or below the slice pin that it feeds, on that pin's layer
+# each port lands on the die edge straight above or below the slice pin that it feeds, on that pin's layer;
+# the location is the pin's centre, so it stands half its length inside the edge
+set pin_length 0.4
 foreach inst $slices {
   set box [$inst getBBox]
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -94,8 +100,8 @@ foreach inst $slices {
     set width [ord::dbu_to_microns [$layer getWidth]]
     set pin_box [$iterm getBBox]
     set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set y [expr {[$pin_box yMin] > $middle ? $die_height : 0}]
-    place_pin -pin_name [$port getName] -layer [$layer getName] -location [list $x $y] -pin_size [list $width 0.4]
+    set y [expr {[$pin_box yMin] > $middle ? $die_height - $pin_length / 2 : $pin_length / 2}]
+    place_pin -pin_name [$port getName] -layer [$layer getName] -location [list $x $y] -pin_size [list $width $pin_length]
   }
 }
 
@@ -116,7 +122,17 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $north_group -region [list top:[expr {$spine_left + 2}]-[expr {$spine_right - 2}]]
 set_io_pin_constraint -pin_names $south_group -region [list bottom:[expr {$spine_left + 2}]-[expr {$spine_right - 2}]]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+set keepouts {}
+set first [expr {int(floor(($spine_left - $m5_strap_offset) / $m5_strap_pitch))}]
+set last [expr {int(ceil(($spine_right - $m5_strap_offset) / $m5_strap_pitch))}]
+for {set strap $first} {$strap <= $last} {incr strap} {
+  set begin [expr {$m5_strap_offset + $strap * $m5_strap_pitch - $pin_strap_clearance * $m5_pitch}]
+  set end [expr {$begin + $strap_keepout}]
+  foreach edge {top bottom} {
+    lappend keepouts -exclude $edge:$begin-$end
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$keepouts
 
 puts [format "outline %.3f x %.3f um, spine %.3f um, slice %.3f x %.3f um" \
   $die_width $die_height $spine $slice_width $slice_height]

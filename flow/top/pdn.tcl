@@ -1,4 +1,5 @@
 source flow/top/libraries.tcl
+source flow/top/settings.tcl
 set out $::env(TOP_STAGE_DIR)
 
 read_db $out/floorplan.odb
@@ -26,7 +27,8 @@ foreach inst [$block getInsts] {
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+  -offset $m5_strap_offset
 
 # one M6 pair sits in the middle of each edge strip, so the port buffers there are fed from
 # above, and the pairs between them keep about 11 um apart over the slices

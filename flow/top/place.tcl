@@ -1,7 +1,8 @@
 source flow/top/libraries.tcl
+source flow/top/reports.tcl
 set out $::env(TOP_STAGE_DIR)
 
-read_db $out/grid.odb
+read_db $out/scan.odb
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -40,7 +41,12 @@ buffer_ports -inputs -outputs
 # between the spine and the outer slices that later repair can't undo
 global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 estimate_parasitics -placement
-repair_design
+
+# scan_en reaches every scan flop and clock gate but is held by case analysis, which repair skips
+# unless told; the fanout limit makes it build scan_en's buffer tree
+set_max_fanout 32 [current_design]
+repair_design_with_held_ports
+global_connect
 detailed_placement
 write_db $out/global.odb
 
@@ -51,6 +57,7 @@ global_route
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
 detailed_placement
+global_connect
 check_placement -verbose
 
 # reports
@@ -63,14 +70,8 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_design_area
 
 # room kept for the clear-on-read counter on the register read path
-set reading_pins {}
-foreach pin [all_registers -data_pins] {
-  if {[string match {u_registers.response_data*} [get_full_name $pin]]} {
-    lappend reading_pins $pin
-  }
-}
-set path [lindex [find_timing_paths -to $reading_pins -path_delay max -group_path_count 1] 0]
-puts "slack of the register read path: [format %.1f [get_property $path slack]] ps"
+report_read_path
+report_cells
 
 write_db $out/placed.odb
 write_def $out/placed.def
