@@ -31,17 +31,18 @@ add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spa
   -offset $m5_strap_offset
 
 # one M6 pair sits in the middle of each edge strip, so the port buffers there are fed from
-# above, and the pairs between them keep about 11 um apart over the slices
+# above, and the pairs between them keep about 5.5 um apart over the slices; at 11 um the M6 runs
+# between the M7 straps took nine tenths of the drop into the slices
 set m6_width 0.288
 set m6_spacing 0.384
 set pair [expr {2 * $m6_width + $m6_spacing}]
 set south_middle [expr {$slice_bottom / 2}]
 set north_middle [expr {($slice_top + $die_height) / 2}]
-set m6_count [expr {round(($north_middle - $south_middle) / 11.0)}]
+set m6_count [expr {round(($north_middle - $south_middle) / 5.5)}]
 set m6_pitch [expr {round(($north_middle - $south_middle) / $m6_count / 0.064) * 0.064}]
 set m6_offset [expr {$south_middle - $pair / 2}]
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 5.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
