@@ -1,4 +1,4 @@
-include = "signoff/nx_slice.limits.toml"
+include = ["signoff/nx_slice.limits.toml", "signoff/nx_slice_feeds.toml"]
 design = "designs/nx_slice.json"
 
 [vars]
