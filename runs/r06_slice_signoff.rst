@@ -2,12 +2,15 @@
 r06: whole sign-off run, nx_slice
 =================================
 
-The whole sign-off command ran on the routed slice of r05 at commit 491d28e
-(both modes, func and shift, at SS, TT and FF), after a first whole run on the
-same layout had failed its well check alone: 142 n-well pieces between the
-hold buffer strips and the list macros reached no tap, because the strips'
-placement blockages kept fill out. Fill now closes every row, and the second
-run passed. The run wrote the figures of ``runs/signoff.csv``.
+The whole sign-off command ran three times on the routed slice of r05 (both
+modes, func and shift, at SS, TT and FF). The first run failed its well check
+alone: 142 n-well pieces between the hold buffer strips and the list macros
+reached no tap, because the strips' placement blockages kept fill out. Fill
+now closes every row, and the second run (commit 491d28e) passed, with the
+slice fed over its full-length M5 straps as ideal supplies. The third run
+(commit ae4a1cd) feeds the slice at the 561 points where the top's M6 straps
+cross its M5 straps, the top's grid of r07, and passed too. Its figures are
+below and in ``runs/signoff.csv``.
 
 Verdict
 =======
@@ -24,7 +27,7 @@ Excerpt of the command's output:
    PASS  gatesim      24 of 24 items passed
    PASS  mutants      2 of 2 items passed
    PASS  ir           2 of 2 items passed
-           note: static, with ideal supplies: VDD over its 17 pin shapes on M5
+           note: static, with ideal supplies: VDD at the 561 points of power.sources
    SIGNOFF PASS nx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Figures
@@ -55,8 +58,9 @@ Figures
      - 0, 0 (11,909 markers in rules that stock blocks break too, not judged)
    * - power on the sustained window (5,795 to 7,573 ns)
      - 68.9 mW, of it 57.1 mW in the SRAM macros and 1.17 mW leakage
-   * - static IR drop
-     - 0.72% (5.05 mV), against the slice's 1% share
+   * - static IR drop, fed at the top's crossings
+     - 0.80% of 0.7 V (5.57 mV), against the slice's 1% share; 0.72% (5.05 mV)
+       with the straps as ideal supplies
    * - coverage
      - 99.4% of lines, 97.8% of branches
    * - mutants
