@@ -122,6 +122,10 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/stamps/final.sha $(TOP_DIR)/routed.odb
 	$(call top_layout,final,placement power_grid routed)
 	cat $(TOP_DIR)/clocks_final.txt $(TOP_DIR)/final_timing.txt $(TOP_DIR)/final_timing_shift.txt
 
+# netlists that the final and scan stages write beside their databases
+$(TOP_DIR)/final.v: $(TOP_DIR)/final.def ;
+$(TOP_DIR)/scan.v: $(TOP_DIR)/scan.odb ;
+
 # layout of the top with the slice's own merged in
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha $(TOP_DIR)/final.def $(SLICE_GDS)
 	$(PYTHON_EXE) scripts/stream_gds.py $(TOP_DIR)/final.def $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS) \
