@@ -343,8 +343,10 @@ and the test ports. The channels between slices are at most 12 um wide and
 hold the link repeaters, the reset and register-bus buffers and the top's
 grid. A strip of about 3 um along the north and south edges holds the top's
 port buffers. Cluster and trace pins of the top sit directly above and below
-the slice pins they connect to. With the LANES 5 outline the strip is
-821.81 um by 182.52 um (run r04).
+the slice pins they connect to. With the frozen slice outline the strip is
+850.70 um by 188.46 um, with a spine of 45.04 um that keeps the spine pins
+three M5 tracks clear of the M5 strap pairs, and channels of 11.92 to 11.97 um
+(run r07).
 
 Slice organisation
 ------------------
@@ -418,8 +420,8 @@ Clock tree and power grid
 =========================
 
 clk enters at the spine's north edge. The top's tree drives the spine's
-registers and the clk pin of each slice, and each slice has its own tree. Insertion delay is at
-most 400 ps at SS. The top's tree balances each slice's pin arrival plus the
+registers and the clk pin of each slice, and each slice has its own tree. Insertion delay is
+planned at most 400 ps at SS. The top's tree balances each slice's pin arrival plus the
 slice's own insertion delay against the spine's registers. The registers on
 port paths at both levels then lie within the sign-off skew limit. Port
 budgets count from the mean clock arrival at the port registers. aclk drives a
@@ -431,8 +433,21 @@ enable. Leaf buffers keep spare fanout for the flops that the ECOs add.
 The slice grid uses M1 and M2 rails along the rows and vertical M5 straps,
 which also cross the macros and reach their M4 supply pins. The slice's supply
 pins are its M5 straps. The straps over the far list column leave the tracks
-for the trace wires. The top adds horizontal M6 and vertical M7 straps over
-the spine, the channels and the slices, and joins each slice on its M5 straps.
+for the trace wires. The top adds horizontal M6 strap pairs about 5.5 um apart
+and vertical M7 straps 10.8 um apart over the spine, the channels and the
+slices, and joins each slice where its M6 straps cross the slice's M5 straps.
+M7 carries the top's supply pins. At the first pitches of 11 um and 21.6 um
+the M6 runs between the M7 straps took nine tenths of the drop into the
+slices (3.6%, run r07), and the halved pitches bring it to 0.8%.
+
+The slice's share of the drop is measured with the slice fed at those
+crossings, 561 points for each rail, which ``scripts/slice_feeds.py`` writes
+from the routed top into ``signoff/nx_slice_feeds.toml``. The file must be
+written again when the top's M6 grid or the slice's straps move. The top's
+share is measured by ``scripts/ir_top.tcl``, which draws each slice's current
+at its crossings in proportion to the slice's own current map, because the
+sign-off command draws a whole slice's current at one row of nodes at its
+mid-height. Both shares are judged against 1% of 0.63 V (6.3 mV).
 
 Slice implementation
 ====================
@@ -487,6 +502,34 @@ The kit has no layout for fakeram_256x64 and fakeregfile_128x64, so they are
 empty cells in the slice's GDS, taken as their LEF pins. ASAP7 has one set of
 extraction rules, so the slow, typical and fast parasitics are equal, and the
 corners differ in their cells alone.
+
+Top implementation
+==================
+
+The top's signals route on M2 to M7. Its flops are swapped for scan flops
+after the floorplan and stitched by location after a first placement, in
+three clk chains of 1,166 to 1,167 flops (scan_in[18:16]) and one aclk chain
+of 110 flops (scan_in[19]), none ending on a synchronizer's first stage.
+scan_en has a buffer tree with a fanout of at most 32. The chains of slice s
+pass through its own scan pins on scan_in[2s+1:2s].
+
+The tree builder adds each slice's latest internal sink, as the slice's timing
+view gives it, to the arrival at the slice's clk pin, so the slices' registers
+and the spine's meet. The spine's clk registers therefore sit at about 590 ps
+at SS, and the 400 ps insertion limit is missed. The aclk registers are
+brought to the clk registers' mean by a chain of BUFx4 cells at the aclk root,
+sized on the worse of the two corners after the tree and again on extracted
+wires after routing.
+
+Port paths need hold margin in proportion to the insertion delay, because the
+5% derates act on clock paths that share only the root with the port's
+reference register. The kit's HB delay cells are allowed for hold, output port
+buffers become delay cells where hold needs them, and inputs get a delay chain
+in front of only the loads that miss. The DC clock gates are barred, since
+they need about 40 ps more enable setup. Repair after routing keeps 10 ps of
+setup and 6 ps of hold, because the sign-off extraction reads the clock gates'
+enables about 10 ps later and the trace inputs' hold 4 to 6 ps tighter than
+the flow's own.
 
 Sizes and margins
 =================

@@ -91,7 +91,7 @@ trees and the parasitics are extracted from the routed layout.
      - 18,134
      - 90.99 x 181.98
    * - r06
-     - 491d28e
+     - ae4a1cd
      - slice
      - whole sign-off
      - 86.7
@@ -101,8 +101,31 @@ trees and the parasitics are extracted from the routed layout.
      - 0
      - 18,134
      - 90.99 x 181.98
+   * - r07
+     - ae4a1cd
+     - top
+     - whole sign-off
+     - -8.5
+     - -9.6
+     - 0.07
+     - 0
+     - 0
+     - 23,811
+     - 850.70 x 188.46
+   * - r08
+     - ae4a1cd
+     - both
+     - flat timing
+     - 16.3
+     - 0
+     - -9.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
-outline), r06 (whole sign-off run of the slice). ``runs/signoff.csv`` holds
+outline), r06 (whole sign-off run of the slice), r07 (routed top and its whole
+sign-off run), r08 (flat timing and clocks across the levels). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.

@@ -1,4 +1,22 @@
 name,figure,value
+nx_exchange,bench_barrier_latency_cycles,8
+nx_exchange,bench_record_latency_cycles,11
+nx_exchange,bench_sustained_permille,778
+nx_exchange,bench_window_end_ns,7573
+nx_exchange,bench_window_start_ns,5795
+nx_exchange,cell_area_um2,3441.4
+nx_exchange,core_area_um2,160316
+nx_exchange,die_area_um2,160324
+nx_exchange,excepted_endpoints,10
+nx_exchange,exceptions,6
+nx_exchange,hold_slack_ns,7e-05
+nx_exchange,max_delays_ns,0.889
+nx_exchange,period_ns,0.889
+nx_exchange,power_mw,562.932
+nx_exchange,setup_slack_ns,-0.008471
+nx_exchange,synth_cells,10556
+nx_exchange,timed_endpoints,30037
+nx_exchange,wire_length_um,369357
 nx_slice,bench_barrier_latency_cycles,8
 nx_slice,bench_record_latency_cycles,11
 nx_slice,bench_sustained_permille,778
