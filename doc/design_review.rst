@@ -7,7 +7,8 @@ and recomputing its budgets. Each row below is a fault shown by such a case,
 with the change made to the plan and the run that covers it. Rows R15 to R17
 were found later from the plan and were handled in the same way. Every
 testbench run named below passes on the RTL (the run table gives the commit).
-Rows marked planned wait for the clock trees, routing and flat timing.
+Rows R10 to R12 and R17 were checked on the routed levels by flat timing and
+the clock report (run r08); where a check still misses, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,9 @@ Rows marked planned wait for the clock trees, routing and flat timing.
      - serious
      - 550 ps at the top and 250 ps in the slice, at most 822 ps together,
        link flops at the slice pins, minimum delays budgeted for hold.
-     - flat timing across the hierarchy at SS and FF (planned)
+     - flat timing across the hierarchy at SS and FF (run r08): the slice
+       links meet setup by 172.5 ps and hold by 40.5 ps, the register bus by
+       149.6 ps and 19.4 ps
    * - R11
      - Clock insertion to the farthest slice, about 340 to 400 ps at SS,
        against output budgets counted from the clock port left step_done and
@@ -122,15 +125,21 @@ Rows marked planned wait for the clock trees, routing and flat timing.
      - Port budgets counted from the mean clock arrival at the port
        registers, insertion delay at most 400 ps at SS, port registers of
        every slice and the spine within the sign-off skew limit.
-     - clock and slack checks of sign-off at both levels, and flat timing
-       (planned)
+     - clock and slack checks of sign-off at both levels (runs r06, r07) and
+       the flat clock report (run r08). Open: insertion is 606 to 633 ps at
+       SS, the port registers of the eight slices spread 31.5 ps at SS
+       against 30 ps, and flat timing misses hold at three input ports by up
+       to 9.0 ps. The cluster ports meet setup by 94.9 ps and step_done by
+       82.7 ps in flat timing.
    * - R12
      - The small aclk tree arrived 300 ps before the clk registers, which
        cost about 500 hold buffers and 340 ps of the clk to aclk read path.
      - minor
      - The aclk registers get the insertion target of the spine's clk
        registers.
-     - flat timing at SS and FF on the clk to aclk paths (planned)
+     - flat timing at SS and FF on the clk to aclk paths (run r08): setup
+       +152.2 and +159.1 ps, hold +14.5 ps or more; the aclk registers lie
+       4.0 ps before the clk mean at SS and 13.0 ps at FF
    * - R13
      - The skipped-step count of revision b0 had no rule for a clearing read
        in the cycle of an increment, and an AXI4-Lite reset after the core
@@ -189,4 +198,4 @@ Rows marked planned wait for the clock trees, routing and flat timing.
        constraints add it to the setup and hold uncertainty of every path
        between clk and aclk.
      - flat timing at SS and FF on the clk to aclk paths with the added
-       uncertainty (planned)
+       uncertainty (run r08), as for R12
