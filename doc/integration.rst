@@ -35,7 +35,9 @@ setup and hold uncertainty of every path between clk and aclk, which gives
 remain for jitter and the clock trees.
 
 Port budgets count from the mean arrival of the clock at the block's port
-registers, which lies up to 400 ps after the clock port at SS. The Liberty
+registers, planned at up to 400 ps after the clock port at SS. The routed
+block of revision a0 has 632 ps at SS and 342 ps at FF, because the top's tree
+adds the slices' own insertion to its trunk to the outer slices. The Liberty
 views carry this insertion delay, and the chip's clock tree must allow for it.
 The budgets themselves are given in *Mooneye-NX net exchange*, section Port
 timing.
@@ -173,7 +175,27 @@ synchronizer outputs, so that the tester controls both resets directly.
      - aclk
 
 No chain mixes clk and aclk flops. The chains are stitched in the netlist. In
-the RTL, scan_out is tied low.
+the RTL, scan_out is tied low. Each scan flop inverts, so a chain returns its
+input delayed by its length, and inverted when the length is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops in revision a0
+     - Output
+   * - [2s], [2s+1] of each slice
+     - 1,951 each
+     - inverted
+   * - [16]
+     - 1,166
+     - not inverted
+   * - [17], [18]
+     - 1,167 each
+     - inverted
+   * - [19]
+     - 110
+     - not inverted
 
 Power
 =====
