@@ -792,6 +792,11 @@ change needs a reason from a report, a review or a failing test.
 
 Utilization is measured on the routed slice as the area of cells with taps and
 buffers, without fill, plus the macros, over the core area. Its target is 46%.
+The sign-off command measures both utilization and the outline, and the
+slice's configuration holds them to 46% and to a height of twice the width
+within two sites (0.108 um) as goals. The channels between slices and the SLVT
+share of each level are measured by the project's own checks
+(``make targets``).
 
 IR drop
 -------

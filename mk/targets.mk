@@ -17,9 +17,7 @@ TARGETS_TOP_DEF ?= build/nx_exchange/final.def
 targets:
 	@mkdir -p $(TARGETS_DIR)
 	@{ status=0; \
-	  $(call targets_check,slice_utilization.py) --def $(TARGETS_SLICE_DEF) --lef $(TARGETS_CELL_LEFS) || status=1; \
 	  $(call targets_check,slice_channels.py) --def $(TARGETS_TOP_DEF) --slice-lef $(TARGETS_SLICE_LEF) || status=1; \
-	  $(call targets_check,slice_aspect.py) --def $(TARGETS_SLICE_DEF) || status=1; \
 	  $(call targets_check,slvt_share.py) --def $(TARGETS_SLICE_DEF) --lef $(TARGETS_CELL_LEFS) || status=1; \
 	  $(call targets_check,slvt_share.py) --def $(TARGETS_TOP_DEF) --lef $(TARGETS_CELL_LEFS) $(TARGETS_SLICE_LEF) || status=1; \
 	  exit $$status; } 2>&1 | tee $(TARGETS_DIR)/targets.txt; exit $${PIPESTATUS[0]}
@@ -28,9 +26,7 @@ targets:
 targets-cases:
 	@mkdir -p $(TARGETS_DIR)
 	@for run in \
-	  "slice_utilization.py --def $(TARGETS_CASES)/utilization_high.def --lef $(TARGETS_CASES)/cells.lef" \
 	  "slice_channels.py --def $(TARGETS_CASES)/channels_wide.def --slice-lef $(TARGETS_CASES)/slice.lef" \
-	  "slice_aspect.py --def $(TARGETS_CASES)/aspect_short.def" \
 	  "slvt_share.py --def $(TARGETS_CASES)/slvt_high.def --lef $(TARGETS_CASES)/cells.lef"; do \
 	  $(call targets_check,$$run) > $(TARGETS_DIR)/case.txt 2>&1 && echo "passed: $$run"; \
 	  grep '^FAIL' $(TARGETS_DIR)/case.txt; \

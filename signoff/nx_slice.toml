@@ -73,3 +73,15 @@ output_ns = [0.0, 0.450]
 workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# outline targets of the specification: utilization of the routed slice, and a height of twice the width
+# within two sites, the closest that the site and row grid allow
+[[goal]]
+figure = "utilisation_pct"
+max = 46.0
+
+[[goal]]
+figure = "slice_aspect_error_um"
+value = "die_height_um - 2 * die_width_um"
+min = -0.108
+max = 0.108

@@ -89,7 +89,7 @@ protocol models.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the slice and then on the top, and then the own checks:
-the target checks (`make targets`), the IR split with the slices' current at
+the checks of the channels between slices and of the SLVT share (`make targets`), the IR split with the slices' current at
 their feed points (`make ir-top ir-check`), flat timing and the clock report
 across both levels (`make flat-timing flat-clocks`) and the scan shift
 simulation of both levels (`make scan-shift`). It runs outside CI and takes
