@@ -35,14 +35,15 @@ top_layout = TOP_DONT_USE="$(TOP_LAYOUT_DONT_USE)" \
   $(if $(filter cts route final,$(1)),TOP_FAST_LIBS="$(TOP_FAST_LIBS)" $(call LAYOUT_TOP_CORNERS,flow/top/$(1).tcl,$(2),$(TOP_DIR)/$(1).log),$(call LAYOUT,flow/top/$(1).tcl,$(2),$(TOP_DIR)/$(1).log)) \
   > /dev/null || { tail -20 $(TOP_DIR)/$(1).log; exit 1; }
 
-# content stamps, as in the slice flow: a stage reruns when the text of its inputs or settings changes
+# content stamps, as in the slice flow: a stage reruns when the text of its inputs or settings changes;
+# the slice's views and layout are built first where the stamps read them
 top_stamp = +@mkdir -p $(@D) && { cat $(1); echo '$(2)'; } | sha1sum > $@.$$$$ && \
   { cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv -f $@.$$$$ $@; }
 
-$(TOP_DIR)/stamps/synth.sha: FORCE
+$(TOP_DIR)/stamps/synth.sha: FORCE $(SLICE_SLOW_LIB)
 	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_SLOW_LIB),$(TOP_RTL) $(TOP_VTS) $(TOP_DONT_USE) $(PLATFORM_DIR))
 
-$(TOP_DIR)/stamps/floorplan.sha: FORCE
+$(TOP_DIR)/stamps/floorplan.sha: FORCE $(SLICE_LEF)
 	$(call top_stamp,flow/top/libraries.tcl flow/top/settings.tcl flow/top/floorplan.tcl $(TOP_SDC) $(SLICE_LEF),$(TOP_VTS) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/pdn.sha: FORCE
@@ -54,7 +55,7 @@ $(TOP_DIR)/stamps/scan.sha: FORCE
 $(TOP_DIR)/stamps/place.sha: FORCE
 	$(call top_stamp,flow/top/libraries.tcl flow/top/place.tcl flow/top/reports.tcl $(TOP_SDC),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
-$(TOP_DIR)/stamps/cts.sha: FORCE
+$(TOP_DIR)/stamps/cts.sha: FORCE $(SLICE_FAST_LIB)
 	$(call top_stamp,flow/top/libraries.tcl flow/top/cts.tcl flow/top/clocks.tcl flow/top/reports.tcl $(TOP_SDC) $(SLICE_FAST_LIB),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/route.sha: FORCE
@@ -63,7 +64,7 @@ $(TOP_DIR)/stamps/route.sha: FORCE
 $(TOP_DIR)/stamps/final.sha: FORCE
 	$(call top_stamp,flow/top/libraries.tcl flow/top/final.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(PLATFORM_DIR))
 
-$(TOP_DIR)/stamps/gds.sha: FORCE
+$(TOP_DIR)/stamps/gds.sha: FORCE $(SLICE_GDS) $(SLICE_LEF)
 	$(call top_stamp,scripts/stream_gds.py $(SLICE_GDS) $(SLICE_LEF),$(PLATFORM_DIR))
 
 .PHONY: FORCE
