@@ -31,6 +31,7 @@ nx_slice,hold_slack_ns,0.009436
 nx_slice,period_ns,0.889
 nx_slice,power_mw,68.8661
 nx_slice,setup_slack_ns,0.086654
+nx_slice,slice_aspect_error_um,0
 nx_slice,synth_cells,14096
 nx_slice,timed_endpoints,18712
 nx_slice,wire_length_um,250367
