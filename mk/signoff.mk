@@ -31,6 +31,6 @@ signoff-own: signoff-top
 signoff-summary: signoff-own
 	@failed=0; for step in slice_build slice_signoff top_build top_signoff targets ir-top ir-check flat-timing flat-clocks scan-shift; do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
-	  printf '%-16s %s\n' $$step $$([ "$$status" = 0 ] && echo passed || echo "failed ($$status)"); \
+	  printf '%-16s %s\n' $$step "$$([ "$$status" = 0 ] && echo passed || echo "failed ($$status)")"; \
 	  [ "$$status" = 0 ] || failed=1; \
 	done; grep -h '^SIGNOFF ' $(SIGNOFF_STATUS)/slice_signoff.log $(SIGNOFF_STATUS)/top_signoff.log; exit $$failed

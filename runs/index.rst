@@ -123,9 +123,21 @@ trees and the parasitics are extracted from the routed layout.
      - n/a
      - n/a
      - n/a
+   * - r09
+     - 78a5f40
+     - both
+     - make signoff, clean checkout
+     - -8.5
+     - -9.6
+     - 0.07
+     - 0
+     - 0
+     - 18,134 and 23,811
+     - as r06, r07
 
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
 outline), r06 (whole sign-off run of the slice), r07 (routed top and its whole
-sign-off run), r08 (flat timing and clocks across the levels). ``runs/signoff.csv`` holds
+sign-off run), r08 (flat timing and clocks across the levels), r09 (make signoff from a
+clean checkout). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.

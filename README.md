@@ -17,13 +17,15 @@ fan-out lanes, four bucket banks and five list banks each).
 ## Status
 
 The slice is signed off: `signoff run signoff/nx_slice.toml` ends in
-**SIGNOFF PASS** (run r06). The top is **not signed off**: its whole run
-fails setup at SS on three producer-port endpoints by up to 8.5 ps, and static
-IR drop, where the command draws each slice's current at one row of nodes
-(run r07). Both stand in `signoff/pending`, the drop with a reason that starts
-with 'tool:', and the project's own analysis of the drop stands in for it.
-The RTL is frozen at commit 71e39a5, and the slice outline of 90.99 x 181.98
-um is derived from it in the specification (Slice outline).
+**SIGNOFF PASS**. The top is **not signed off**: its whole run ends in
+SIGNOFF OPEN, with setup at SS missed by up to 8.5 ps on three producer-port
+endpoints, and static IR drop, where the command draws each slice's current
+at one row of nodes. Both stand in `signoff/pending`, the drop with a reason
+that starts with 'tool:', and the project's own analysis of the drop stands in
+for it. Flat timing and the clock report across both levels fail on hold at
+three input ports, on the port-register window and on insertion delay. The
+RTL is frozen at commit 71e39a5, and the slice outline of 90.99 x 181.98 um
+is derived from it in the specification (Slice outline).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,11 +51,12 @@ um is derived from it in the specification (Slice outline).
 | cells | 23,000 a slice, 17,000 top (estimate) | 14,096 a slice, 10,556 top at synthesis | r06, r07 |
 | ECO disturbance | 400 a slice, 200 top | not started | |
 
-Figures come from commit ae4a1cd, from the sign-off command's whole runs of
-both levels and from the own checks that `make signoff` runs. The run
-records in `runs/` give the reports behind them. LANES is 5, the accepted
-value nearest the cell estimate (run r01), so the design holds 72 SRAM macros
-rather than the 64 of the plan's LANES 4.
+Figures come from commit 78a5f40, where `make signoff` rebuilt both levels
+from a clean checkout, ran the sign-off command on each and then the own
+checks (run r09), with the same figures as runs r06 to r08. The run records in
+`runs/` give the reports behind them. LANES is 5, the accepted value nearest
+the cell estimate (run r01), so the design holds 72 SRAM macros rather than
+the 64 of the plan's LANES 4.
 
 Open items:
 
@@ -92,8 +95,8 @@ sign-off command on the slice and then on the top, and then the own checks:
 the checks of the channels between slices and of the SLVT share (`make targets`), the IR split with the slices' current at
 their feed points (`make ir-top ir-check`), flat timing and the clock report
 across both levels (`make flat-timing flat-clocks`) and the scan shift
-simulation of both levels (`make scan-shift`). It runs outside CI and takes
-about an hour.
+simulation of both levels (`make scan-shift`). It runs outside CI and took 42
+minutes on six threads (run r09).
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence programs named in `tools/README.rst`,
