@@ -86,3 +86,8 @@ max = 16
 [[goal]]
 figure = "bench_barrier_latency_cycles"
 max = 22
+
+# strip outline fixed at RTL freeze: eight frozen slices, channels of at most 12 um and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 160330.0

@@ -30,3 +30,9 @@ macro_mw.fakeregfile_128x64 = 1.6
 [[goal]]
 figure = "bench_sustained_permille"
 min = 625
+
+# slice outline fixed at RTL freeze: 46% utilization, twice as tall as wide (90.99 x 181.98 um)
+[[goal]]
+figure = "die_area_um2"
+min = 16558.0
+max = 16559.0
