@@ -156,13 +156,15 @@ check-stream-gds-case: $(SLICE_DIR)/final.def
 	  --out $(SLICE_DIR)/cases/no_empty.gds > $(SLICE_DIR)/cases/no_empty.log 2>&1
 	grep "no layout for" $(SLICE_DIR)/cases/no_empty.log
 
-# views for the parent from the routed slice, one corner to a session, each with its parasitics
+# views for the parent from the routed slice, one corner to a session, each with its parasitics; the session
+# times the ports without their drivers, as the parent sees them, so timing is judged by the final stage and
+# sign-off, not here
 $(SLICE_DIR)/views/nx_slice.lef: $(SLICE_DIR)/views/nx_slice_slow.lib ;
 
 $(SLICE_DIR)/views/nx_slice_%.lib: $(SLICE_DIR)/views/inputs.sha $(SLICE_DIR)/final.def
 	$(slice_env) SLICE_STAGE_DIR=$(SLICE_DIR)/views SLICE_ROUTED=$(SLICE_DIR)/final.odb SLICE_CORNER=$* \
 	  SLICE_SPEF=$(SLICE_DIR)/final_$*.spef SLICE_LIBS="$(SLICE_LIBS_$(slice_corner_$*))" \
-	  $(call LAYOUT,flow/slice/views.tcl,,$(SLICE_DIR)/views/$*.log) > /dev/null || { tail -20 $(SLICE_DIR)/views/$*.log; exit 1; }
+	  $(call LAYOUT,flow/slice/views.tcl,placement routed,$(SLICE_DIR)/views/$*.log) > /dev/null || { tail -20 $(SLICE_DIR)/views/$*.log; exit 1; }
 
 slice_corner_slow := SS
 slice_corner_typical := TT

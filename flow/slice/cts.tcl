@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 puts "bank clock pins taken off the tree: [llength $bank_pins]"
 
 # skew bound for the port registers, and the clock pin slew kept under the typical limit at the slow corner
-bounded_clock_tree $tree_skew $tree_slew -apply_ndr none
+bounded_clock_tree $tree_skew $tree_slew -apply_ndr none -buf_list $tree_cells -root_buf $tree_root
 estimate_parasitics -placement
 
 # each bank gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest register leaf

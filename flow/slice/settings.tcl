@@ -28,10 +28,14 @@ set hold_strip_density 50
 # dense, and the router left markers there
 set placement_density 0.5
 
-# clock tree and repair
+# clock tree and repair; the tree's cells are low threshold, which took the tree's insertion from 334 to 248 ps at
+# placement (run r11), since each regular-threshold level cost 45 to 50 ps at SS
 set tree_skew 20
 set tree_slew 50
-set bank_clock_cell BUFx12f_ASAP7_75t_R
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tree_root BUFx24_ASAP7_75t_L
+set bank_clock_cell BUFx12f_ASAP7_75t_L
 set setup_margin 90
 set hold_margin 10
 set port_driver_size 4
