@@ -9,6 +9,7 @@ SLICE_LEF ?= $(SLICE_VIEWS)/nx_slice.lef
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/nx_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/nx_slice_fast.lib
 SLICE_GDS ?= $(BUILD)/nx_slice/final.gds
+SLICE_PORT_CLOCK ?= $(SLICE_VIEWS)/nx_slice_slow_port_clock.txt $(SLICE_VIEWS)/nx_slice_fast_port_clock.txt
 
 # libraries and sources; layout may size the scan flops that synthesis leaves out
 TOP_VTS := RVT LVT
@@ -56,10 +57,10 @@ $(TOP_DIR)/stamps/place.sha: FORCE
 	$(call top_stamp,flow/top/libraries.tcl flow/top/place.tcl flow/top/reports.tcl $(TOP_SDC),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/cts.sha: FORCE $(SLICE_FAST_LIB)
-	$(call top_stamp,flow/top/libraries.tcl flow/top/cts.tcl flow/top/clocks.tcl flow/top/reports.tcl $(TOP_SDC) $(SLICE_FAST_LIB),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call top_stamp,flow/top/libraries.tcl flow/top/settings.tcl flow/top/cts.tcl flow/top/clocks.tcl flow/top/reports.tcl $(TOP_SDC) $(SLICE_FAST_LIB) $(SLICE_PORT_CLOCK),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/route.sha: FORCE
-	$(call top_stamp,flow/top/libraries.tcl flow/top/route.tcl flow/top/clocks.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call top_stamp,flow/top/libraries.tcl flow/top/settings.tcl flow/top/route.tcl flow/top/clocks.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_PORT_CLOCK),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/final.sha: FORCE
 	$(call top_stamp,flow/top/libraries.tcl flow/top/final.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(PLATFORM_DIR))

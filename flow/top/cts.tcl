@@ -1,6 +1,7 @@
 source flow/top/libraries.tcl
 source flow/top/reports.tcl
 source flow/top/clocks.tcl
+source flow/top/settings.tcl
 set out $::env(TOP_STAGE_DIR)
 
 read_db $out/placed.odb
@@ -16,12 +17,20 @@ estimate_parasitics -placement
 # clock trees
 # the builder adds each slice's own insertion delay, as its timing view gives it, to the arrival at the
 # slice's clk pin, so the slices' registers and the spine's meet; the skew bound is that of the port registers
-bounded_clock_tree 30 {}
+bounded_clock_tree 30 {} -buf_list $tree_cells -root_buf $tree_root
 estimate_parasitics -placement
 
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# one arrival for the registers on port paths of both levels: each slice's clock is trimmed to the mean of the
+# top's port registers, counting the slice's own latency to its port registers from its views
+global_route
+estimate_parasitics -global_routing
+set port_pins [top_port_registers]
+trim_slice_clocks $port_pins $trim_cells $trim_slew
+detailed_placement
 
 # the aclk tree is small and would reach its registers some 500 ps before clk reaches the spine's, so
 # buffers at its root delay it to the clk registers' mean; clk to aclk paths then see only the trees'
@@ -30,13 +39,13 @@ read_sdc $::env(TOP_SDC)
 # gaps shrinks, and the first that widens it is taken out
 global_route
 estimate_parasitics -global_routing
-set gaps [aclk_gaps]
+set gaps [aclk_gaps $port_pins]
 while {[llength [aclk_chain]] < 60} {
   set cell [delay_aclk]
   detailed_placement
   global_route
   estimate_parasitics -global_routing
-  set next [aclk_gaps]
+  set next [aclk_gaps $port_pins]
   if {[widest $next] >= [widest $gaps]} {
     remove_buffers $cell
     global_route

@@ -30,13 +30,26 @@ if {$worst < -45.0} {
 # and the antenna check refuses to run
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
+# the trims at the slices' clk pins are sized again on extracted wires, and then the aclk chain is set again:
 # the clk trunks route some 40 ps faster at the slow corner than their global routes foretell, and the
 # aclk delay cells don't, so the chain is set again on extracted wires: the count of cells taken out
 # or added is the one whose larger gap over the corners is least, at the step that one cell makes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/routed.spef
 read_spef $out/routed.spef
-set gaps [aclk_gaps]
+source flow/top/settings.tcl
+set port_pins [top_port_registers]
+if {[retrim_slice_clocks $port_pins $trim_cells $trim_slew]} {
+  global_route -start_incremental
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/routed.spef
+  read_spef $out/routed.spef
+}
+set gaps [aclk_gaps $port_pins]
 set chain [aclk_chain]
 set steps {}
 foreach scene {slow fast} {
