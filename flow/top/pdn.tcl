@@ -30,17 +30,29 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
   -offset $m5_strap_offset
 
-# one M6 pair sits in the middle of each edge strip, so the port buffers there are fed from
-# above, and the pairs between them keep about 5.5 um apart over the slices; at 11 um the M6 runs
-# between the M7 straps took nine tenths of the drop into the slices
+# one M6 pair sits in each edge strip, so the port buffers there are fed from above, and the pairs
+# between them keep about 5.5 um apart over the slices; at 11 um the M6 runs between the M7 straps
+# took nine tenths of the drop into the slices
 set m6_width 0.288
 set m6_spacing 0.384
-set pair [expr {2 * $m6_width + $m6_spacing}]
 set south_middle [expr {$slice_bottom / 2}]
 set north_middle [expr {($slice_top + $die_height) / 2}]
 set m6_count [expr {round(($north_middle - $south_middle) / 5.5)}]
 set m6_pitch [expr {round(($north_middle - $south_middle) / $m6_count / 0.064) * 0.064}]
-set m6_offset [expr {$south_middle - $pair / 2}]
+
+# the pair nearest the slices' mid-height is centred on it, so that the middle of each slice's M5 pins,
+# where sign-off draws the slice's whole current, lies as far from a VDD strap as from a VSS strap;
+# the offset is the centre of the first strap, which is VSS
+set slice_middle [expr {($slice_bottom + $slice_top) / 2}]
+set middle_pair [expr {round(($slice_middle - $south_middle) / $m6_pitch)}]
+set m6_offset [expr {round(($slice_middle - $middle_pair * $m6_pitch - ($m6_width + $m6_spacing) / 2) * 1000) / 1000.0}]
+set pair_height [expr {2 * $m6_width + $m6_spacing}]
+set first_bottom [expr {$m6_offset - $m6_width / 2}]
+set last_bottom [expr {$first_bottom + $m6_count * $m6_pitch}]
+if {$first_bottom < 0 || $first_bottom + $pair_height > $slice_bottom
+    || $last_bottom < $slice_top || $last_bottom + $pair_height > $die_height} {
+  error "M6 pairs from $m6_offset um miss the edge strips"
+}
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 5.0
 
