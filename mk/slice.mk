@@ -7,14 +7,19 @@ SLICE_RTL ?= rtl/nx_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard
 SLICE_SDC := constraints/nx_slice.sdc
 SLICE_MACROS := fakeram_256x64 fakeregfile_128x64
 
-# libraries by corner, regular threshold first
+# libraries by corner, regular threshold first; the clock tree alone is built from the lowest threshold's
+# buffers, which synthesis never sees and layout leaves to the tree
 SLICE_VT ?= RVT LVT
-slice_libs = $(foreach vt,$(SLICE_VT),$(SLICE_KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+SLICE_TREE_VT := SLVT
+slice_kit_libs = $(foreach vt,$(SLICE_VT),$(SLICE_KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(SLICE_KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(SLICE_KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(SLICE_KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(SLICE_KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
-  $(foreach macro,$(SLICE_MACROS),$(SLICE_KIT_LIB)/$(macro).lib)
+  $(SLICE_KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+slice_macro_libs = $(foreach macro,$(SLICE_MACROS),$(SLICE_KIT_LIB)/$(macro).lib)
+slice_libs = $(call slice_kit_libs,$(1)) $(SLICE_KIT_LIB)/asap7sc7p5t_INVBUF_$(SLICE_TREE_VT)_$(1)_nldm_220122.lib.gz \
+  $(slice_macro_libs)
+SLICE_SYNTH_LIBS := $(call slice_kit_libs,SS) $(slice_macro_libs)
 SLICE_LIBS_SS := $(call slice_libs,SS)
 SLICE_LIBS_TT := $(call slice_libs,TT)
 SLICE_LIBS_FF := $(call slice_libs,FF)
@@ -22,14 +27,14 @@ SLICE_LIBS_FF := $(call slice_libs,FF)
 # sessions with both corners read the banks' only view twice, so the fast corner gets a renamed run-time copy
 SLICE_FAST_MACRO_LIBS := $(foreach macro,$(SLICE_MACROS),$(SLICE_DIR)/libs/$(macro)_fast.lib)
 SLICE_FAST_LIBS := $(filter-out $(foreach macro,$(SLICE_MACROS),%/$(macro).lib),$(SLICE_LIBS_FF)) $(SLICE_FAST_MACRO_LIBS)
-SLICE_LEFS := $(foreach vt,$(SLICE_VT),$(SLICE_KIT_LEF)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+SLICE_LEFS := $(foreach vt,$(SLICE_VT) $(SLICE_TREE_VT),$(SLICE_KIT_LEF)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(SLICE_MACROS),$(SLICE_KIT_LEF)/$(macro).lef)
 
 # one flop size for the scan swap, no scan flops or extra gates before it
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # layout keeps to the synthesis's sizes, but may size and buffer scan flops and clock gates
-SLICE_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+SLICE_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_SL
 
 # content stamps: a stage reruns when the text of its inputs or settings changes, not their dates
 # a stamp is rewritten only when its text differs, by a run that needs the stage, and through a file of
@@ -89,7 +94,7 @@ $(SLICE_DIR)/synth/nx_slice.v: $(SLICE_DIR)/synth/done
 $(SLICE_DIR)/synth/done: $(SLICE_DIR)/synth/inputs.sha
 	rm -rf $(SLICE_DIR)/synth/run && mkdir -p $(SLICE_DIR)/synth/run
 	SYNTH_TOP=nx_slice SYNTH_OUT=$(SLICE_DIR)/synth/run SYNTH_THREADS=$(TOOL_THREADS) \
-	  SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) SYNTH_LIBS="$(SLICE_LIBS_SS)" \
+	  SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) SYNTH_LIBS="$(SLICE_SYNTH_LIBS)" \
 	  SYNTH_DONT_USE="$(SLICE_DONT_USE)" SYNTH_RESETS=rst_n $(SYNTHESIS) > $(SLICE_DIR)/synth/synth.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/synth/synth.log; exit 1; }
 	cmp -s $(SLICE_DIR)/synth/run/nx_slice.v $(SLICE_DIR)/synth/nx_slice.v \
@@ -134,7 +139,7 @@ $(SLICE_DIR)/place/placed.v: $(SLICE_DIR)/place/placed.def ;
 $(SLICE_DIR)/final.v $(SLICE_DIR)/final_slow.spef $(SLICE_DIR)/final_typical.spef $(SLICE_DIR)/final_fast.spef: $(SLICE_DIR)/final.def ;
 
 # layout stream; the banks have no layout in the kit, only their abstracts
-SLICE_CELL_GDS := $(foreach vt,$(SLICE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+SLICE_CELL_GDS := $(foreach vt,$(SLICE_VT) $(SLICE_TREE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 SLICE_EMPTY := $(SLICE_MACROS)
 
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/gds/inputs.sha $(SLICE_DIR)/final.def

@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 puts "bank clock pins taken off the tree: [llength $bank_pins]"
 
 # skew bound for the port registers, and the clock pin slew kept under the typical limit at the slow corner
+unset_dont_use [get_lib_cells [concat $tree_cells $bank_clock_cell]]
 bounded_clock_tree $tree_skew $tree_slew -apply_ndr none -buf_list $tree_cells -root_buf $tree_root
 estimate_parasitics -placement
 
@@ -117,6 +118,7 @@ foreach bank $banks {
   set_dont_touch $buffer
   puts "[$bank getName]: clock from [$feed getName], [format %.1f [expr {$nearest / 1000.0}]] um from leaf [$best getName]"
 }
+set_dont_use [get_lib_cells [concat $tree_cells $bank_clock_cell]]
 detailed_placement
 estimate_parasitics -placement
 

@@ -28,14 +28,14 @@ set hold_strip_density 50
 # dense, and the router left markers there
 set placement_density 0.5
 
-# clock tree and repair; the tree's cells are low threshold, which took the tree's insertion from 334 to 248 ps at
-# placement (run r11), since each regular-threshold level cost 45 to 50 ps at SS
+# clock tree and repair; the tree's cells are of the lowest threshold, which took the tree's insertion at
+# placement from 334 ps (regular) and 248 ps (low) to 209 ps (run r11), and the tree alone uses them
 set tree_skew 20
 set tree_slew 50
-set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set tree_root BUFx24_ASAP7_75t_L
-set bank_clock_cell BUFx12f_ASAP7_75t_L
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_root BUFx24_ASAP7_75t_SL
+set bank_clock_cell BUFx12f_ASAP7_75t_SL
 set setup_margin 90
 set hold_margin 10
 set port_driver_size 4
@@ -48,4 +48,5 @@ set layer_adjustment 0.25
 # M2 also carries the ways into the cells' pins, and most markers the router left were end-of-line rules there
 set m2_adjustment 0.4
 set largest_route_miss 10
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL}
