@@ -12,12 +12,15 @@ SLICE_GDS ?= $(BUILD)/nx_slice/final.gds
 SLICE_PORT_CLOCK ?= $(SLICE_VIEWS)/nx_slice_slow_port_clock.txt $(SLICE_VIEWS)/nx_slice_fast_port_clock.txt
 
 # libraries and sources; layout may size the scan flops that synthesis leaves out
+# the clock tree alone is built from the lowest threshold's buffers, which synthesis never sees
 TOP_VTS := RVT LVT
-TOP_KIT_LIBS := $(foreach vt,$(TOP_VTS),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))
+TOP_TREE_VT := SLVT
+TOP_SYNTH_KIT_LIBS := $(foreach vt,$(TOP_VTS),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)))
+TOP_KIT_LIBS := $(TOP_SYNTH_KIT_LIBS) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(TOP_TREE_VT)_SS_nldm_220122.lib.gz
 TOP_KIT_FAST_LIBS := $(subst _SS_,_FF_,$(TOP_KIT_LIBS))
 TOP_LIBS = $(TOP_KIT_LIBS) $(SLICE_SLOW_LIB)
 TOP_FAST_LIBS = $(TOP_KIT_FAST_LIBS) $(SLICE_FAST_LIB)
-TOP_CELL_LEFS := $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_SLICE_LEF := $(SLICE_LEF)
 TOP_LEFS = $(TOP_CELL_LEFS) $(TOP_SLICE_LEF)
 TOP_RTL ?= rtl/nx_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -26,7 +29,7 @@ TOP_SHIFT_SDC := constraints/nx_exchange_shift.sdc
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*
 # the clock gates of the DC family ask about 40 ps more enable setup than the plain ones, which the
 # enables from the producer ports don't have
-TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*DC_ASAP7*
+TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*DC_ASAP7* *_ASAP7_75t_SL
 TOP_NETLIST := $(TOP_DIR)/nx_exchange.v
 TOP_STAGE_DIR := $(TOP_DIR)
 export TOP_LEFS TOP_LIBS TOP_SDC TOP_SHIFT_SDC TOP_NETLIST TOP_STAGE_DIR
@@ -89,7 +92,7 @@ $(TOP_NETLIST): $(TOP_DIR)/synth/done
 
 $(TOP_DIR)/synth/done: $(TOP_DIR)/stamps/synth.sha
 	rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth
-	SYNTH_TOP=nx_exchange SYNTH_OUT=$(TOP_DIR)/synth SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBS="$(TOP_LIBS)" \
+	SYNTH_TOP=nx_exchange SYNTH_OUT=$(TOP_DIR)/synth SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBS="$(TOP_SYNTH_KIT_LIBS) $(SLICE_SLOW_LIB)" \
 	  SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	  $(SYNTHESIS) > $(TOP_DIR)/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth.log; false; }
 	awk '/ cells$$/ { total = $$1 } / nx_slice$$/ { slices = $$1 } END { print "top cells", total - slices, "besides", slices, "slices" }' \
@@ -131,7 +134,7 @@ $(TOP_DIR)/scan.v: $(TOP_DIR)/scan.odb ;
 # layout of the top with the slice's own merged in
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha $(TOP_DIR)/final.def $(SLICE_GDS)
 	$(PYTHON_EXE) scripts/stream_gds.py $(TOP_DIR)/final.def $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS) \
-	  $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS) $@ \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_GDS) $@ \
 	  > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; rm -f $@; exit 1; }
 	tail -2 $(TOP_DIR)/gds.log
 

@@ -240,3 +240,132 @@ proc retrim_slice_clocks {port_pins candidates slew_limit} {
   }
   return $changed
 }
+
+# the slices' clk pins leave the clk net while the spine's tree is built; returns them
+proc detach_slice_clocks {} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "nx_slice"} continue
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] eq $clock_net} {
+      $iterm disconnect
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 8} {
+    error "[llength $pins] slice clk pins on the clk net, not 8"
+  }
+  return $pins
+}
+
+# a root cell beside the clk port drives the slices' own trunk, net slice_clock
+proc slice_trunk {pins master} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set box [$port getBBox]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $master] slice_clock_root]
+  $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect [$port getNet]
+  set trunk [odb::dbNet_create $block slice_clock]
+  $trunk setSigType CLOCK
+  [$root findITerm Y] connect $trunk
+  foreach iterm $pins {
+    $iterm connect $trunk
+  }
+  global_connect
+  return slice_clock
+}
+
+# the input of the spine's tree: the one load on the clk port's net that is not the slices' trunk root or a
+# cell of the spine's delay chain
+proc spine_root_pin {} {
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "slice_clock_root"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "[llength $loads] loads of the spine's clock where one is expected"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match spine_delay* [$inst getName]]} {
+      return [get_pins [$inst getName]/[[[lindex $loads 0] getMTerm] getName]]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# the spine's delay chain from the clk port on, in its order
+proc spine_chain {} {
+  set chain {}
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match spine_delay* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $chain
+}
+
+# one more cell in the spine's delay chain, next to the spine's tree
+proc delay_spine {master} {
+  set pin [spine_root_pin]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+  lassign [$inst getLocation] x y
+  unset_dont_use [get_lib_cells $master]
+  set cell [insert_buffer -load_pins $pin -buffer_cell $master -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name spine_delay -net_name spine_delay]
+  set_dont_use [get_lib_cells $master]
+  return $cell
+}
+
+# mean arrival at each slice's port registers without its trim, the latest slice at each corner; a trimmed
+# slice's pin takes the arrival and edge at its trim cell's input, a few microns away
+proc latest_slice_ports {} {
+  lmap scene {slow fast} {
+    tcl::mathfunc::max {*}[lmap cell [get_cells -filter "ref_name == nx_slice"] {
+      set pin [get_pins [get_full_name $cell]/clk]
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[string match slice_clock_trim* [get_full_name [get_property $driver instance]]]} {
+        set pin [get_pins [get_full_name [get_property $driver instance]]/A]
+      }
+      expr {[mid_arrival $scene $pin] + [slice_latency $scene $pin]}
+    }]
+  }
+}
+
+# gaps between the latest slice's port registers and the spine's, slow and fast
+proc spine_gaps {port_pins} {
+  lmap scene {slow fast} latest [latest_slice_ports] { expr {$latest - [mean_arrival $scene $port_pins]} }
+}
+
+# change in the number of cells of a delay chain that leaves the smaller larger gap over the corners, from
+# each cell's mean delay at each corner
+proc chain_change {chain gaps} {
+  set steps {}
+  foreach scene {slow fast} {
+    set first [lindex [clock_arrival $scene [get_pins [[lindex $chain 0] getName]/A]] 0]
+    set last [lindex [clock_arrival $scene [get_pins [[lindex $chain end] getName]/Y]] 0]
+    lappend steps [expr {($last - $first) / [llength $chain]}]
+  }
+  set best 0
+  for {set change [expr {1 - [llength $chain]}]} {$change <= 10} {incr change} {
+    set left [lmap gap $gaps step $steps { expr {$gap - $change * $step} }]
+    if {[widest $left] < [widest [lmap gap $gaps step $steps { expr {$gap - $best * $step} }]]} {
+      set best $change
+    }
+  }
+  return $best
+}

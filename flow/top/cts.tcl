@@ -15,20 +15,46 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # clock trees
-# the builder adds each slice's own insertion delay, as its timing view gives it, to the arrival at the
-# slice's clk pin, so the slices' registers and the spine's meet; the skew bound is that of the port registers
+# the slices' clk pins get a trunk of their own from the clk port, built after the spine's tree; the skew bound
+# of the spine's tree is that of the port registers
+set slice_pins [detach_slice_clocks]
+unset_dont_use [get_lib_cells $tree_cells]
 bounded_clock_tree 30 {} -buf_list $tree_cells -root_buf $tree_root
+slice_trunk $slice_pins $tree_root
+detailed_placement
+estimate_parasitics -placement
+bounded_clock_tree 15 {} -clk_nets slice_clock -buf_list $tree_cells
+set_dont_use [get_lib_cells $tree_cells]
 estimate_parasitics -placement
 
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-# one arrival for the registers on port paths of both levels: each slice's clock is trimmed to the mean of the
-# top's port registers, counting the slice's own latency to its port registers from its views
+# one arrival for the registers on port paths of both levels: the spine's tree waits behind a delay chain for
+# the latest slice's port registers, counting the slice's own latency from its views, and each other slice's
+# clock is then trimmed to the spine's mean; cells are added to the chain one at a time while the larger of
+# the two corners' gaps shrinks, and the first that widens it is taken out
 global_route
 estimate_parasitics -global_routing
 set port_pins [top_port_registers]
+set gaps [spine_gaps $port_pins]
+while {[llength [spine_chain]] < 60} {
+  set cell [delay_spine $chain_cell]
+  detailed_placement
+  global_route
+  estimate_parasitics -global_routing
+  set next [spine_gaps $port_pins]
+  if {[widest $next] >= [widest $gaps]} {
+    remove_buffers [get_full_name $cell]
+    global_route
+    estimate_parasitics -global_routing
+    break
+  }
+  set gaps $next
+}
+puts [format "spine delayed by %d cells: %.1f ps (slow) and %.1f ps (fast) before the latest slice's port registers" \
+  [llength [spine_chain]] {*}$gaps]
 trim_slice_clocks $port_pins $trim_cells $trim_slew
 detailed_placement
 

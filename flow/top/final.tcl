@@ -8,7 +8,8 @@ read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 
 # fill, then the router's own count of what is left
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_power_grid -net VDD

@@ -30,56 +30,61 @@ if {$worst < -45.0} {
 # and the antenna check refuses to run
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
-# the trims at the slices' clk pins are sized again on extracted wires, and then the aclk chain is set again:
-# the clk trunks route some 40 ps faster at the slow corner than their global routes foretell, and the
-# aclk delay cells don't, so the chain is set again on extracted wires: the count of cells taken out
+# the clk trunks route some 40 ps faster at the slow corner than their global routes foretell, and delay
+# cells don't, so the chains and trims are set again on extracted wires: first the spine's chain to the latest
+# slice, then each slice's trim to the spine's mean, then the aclk chain; a chain's count of cells taken out
 # or added is the one whose larger gap over the corners is least, at the step that one cell makes
+source flow/top/settings.tcl
+proc reroute {out} {
+  global platform
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/routed.spef
+  read_spef $out/routed.spef
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/routed.spef
 read_spef $out/routed.spef
-source flow/top/settings.tcl
 set port_pins [top_port_registers]
+
+set chain [spine_chain]
+set gaps [spine_gaps $port_pins]
+set change [chain_change $chain $gaps]
+puts [format "spine chain of %d cells, %.1f and %.1f ps before the latest slice, changed by %d" [llength $chain] {*}$gaps $change]
+if {$change != 0} {
+  global_route -start_incremental
+  if {$change < 0} {
+    remove_buffers [get_cells [lmap inst [lrange $chain 0 [expr {-$change - 1}]] { $inst getName }]]
+  }
+  for {set i 0} {$i < $change} {incr i} {
+    delay_spine $chain_cell
+  }
+  reroute $out
+}
+
+global_route -start_incremental
 if {[retrim_slice_clocks $port_pins $trim_cells $trim_slew]} {
-  global_route -start_incremental
-  detailed_placement
-  global_connect
+  reroute $out
+} else {
   global_route -end_incremental
-  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/routed.spef
-  read_spef $out/routed.spef
 }
-set gaps [aclk_gaps $port_pins]
+
 set chain [aclk_chain]
-set steps {}
-foreach scene {slow fast} {
-  set first [lindex [clock_arrival $scene [get_pins [[lindex $chain 0] getName]/A]] 0]
-  set last [lindex [clock_arrival $scene [get_pins [[lindex $chain end] getName]/Y]] 0]
-  lappend steps [expr {($last - $first) / [llength $chain]}]
-}
-set best 0
-for {set change [expr {1 - [llength $chain]}]} {$change <= 10} {incr change} {
-  set left [lmap gap $gaps step $steps { expr {$gap - $change * $step} }]
-  if {[widest $left] < [widest [lmap gap $gaps step $steps { expr {$gap - $best * $step} }]]} {
-    set best $change
-  }
-}
-puts [format "aclk chain of %d cells, %.1f and %.1f ps before clk, changed by %d" [llength $chain] {*}$gaps $best]
-if {$best != 0} {
+set gaps [aclk_gaps $port_pins]
+set change [chain_change $chain $gaps]
+puts [format "aclk chain of %d cells, %.1f and %.1f ps before clk, changed by %d" [llength $chain] {*}$gaps $change]
+if {$change != 0} {
   global_route -start_incremental
-  if {$best < 0} {
-    remove_buffers [get_cells [lmap inst [lrange $chain 0 [expr {-$best - 1}]] { $inst getName }]]
+  if {$change < 0} {
+    remove_buffers [get_cells [lmap inst [lrange $chain 0 [expr {-$change - 1}]] { $inst getName }]]
   }
-  for {set i 0} {$i < $best} {incr i} {
+  for {set i 0} {$i < $change} {incr i} {
     delay_aclk
   }
-  detailed_placement
-  global_connect
-  global_route -end_incremental
-  detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/routed.spef
-  read_spef $out/routed.spef
+  reroute $out
 }
 
 # one round of repair on extracted wires, then the changed nets are routed again; sign-off's own
