@@ -119,6 +119,60 @@ foreach bank $banks {
   puts "[$bank getName]: clock from [$feed getName], [format %.1f [expr {$nearest / 1000.0}]] um from leaf [$best getName]"
 }
 set_dont_use [get_lib_cells [concat $tree_cells $bank_clock_cell]]
+
+# rows end a halo from the banks, up to a strap pitch short of the nearest strap, and a clock cell there drew
+# its current through 5 um of rail (11 mV at SS, run r12); every clock cell more than a quarter pitch from a
+# strap pair that crosses its row moves to the nearest one, which kept the drop of both rails under 1%
+set strap_centres {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        dict set strap_centres $net_name [expr {([$box xMin] + [$box xMax]) / 2}] 1
+      }
+    }
+  }
+}
+set pairs {}
+foreach x_vdd [dict keys [dict get $strap_centres VDD]] {
+  set nearest ""
+  foreach x_vss [dict keys [dict get $strap_centres VSS]] {
+    if {$nearest eq "" || abs($x_vss - $x_vdd) < abs($nearest - $x_vdd)} {
+      set nearest $x_vss
+    }
+  }
+  lappend pairs [expr {($x_vdd + $nearest) / 2}]
+}
+set reach [expr {int($strap_pitch * 1000 / 4)}]
+set moved 0
+foreach inst [$block getInsts] {
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  if {!$clocked || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [$box yMin]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] != $y || [$row_box xMin] > $centre || [$row_box xMax] < $centre} continue
+    set best ""
+    foreach pair $pairs {
+      if {$pair < [$row_box xMin] + ([$box xMax] - [$box xMin]) || $pair > [$row_box xMax] - ([$box xMax] - [$box xMin])} continue
+      if {$best eq "" || abs($pair - $centre) < abs($best - $centre)} {
+        set best $pair
+      }
+    }
+    if {$best ne "" && abs($best - $centre) > $reach} {
+      $inst setLocation [expr {[$box xMin] + $best - $centre}] $y
+      incr moved
+    }
+  }
+}
+puts "clock cells moved to a strap pair: $moved"
 detailed_placement
 estimate_parasitics -placement
 
