@@ -193,7 +193,7 @@ proc slice_window {gaps} {
 proc retrim_slice_clocks {port_pins candidates slew_limit} {
   set targets [lmap scene {slow fast} { mean_arrival $scene $port_pins }]
   set changed 0
-  foreach cell [get_cells slice_clock_trim*] {
+  foreach cell [get_cells -quiet slice_clock_trim*] {
     set pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]] -filter "direction == input"]
     set slice [get_full_name [get_property $pin instance]]
     set original [get_property $cell ref_name]
