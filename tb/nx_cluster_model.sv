@@ -58,6 +58,13 @@ module nx_cluster_model
     end
   endfunction
 
+  // one credit more than the beats taken, on each port given
+  function automatic void return_extra(logic [63:0] ports);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      late[c] += ports[c];
+    end
+  endfunction
+
   function automatic int late_ports();
     int total = 0;
     for (int c = 0; c < CLUSTERS; c++) begin

@@ -224,6 +224,30 @@ package nx_reference_pkg;
     end
   endfunction
 
+  // bank arbiters, as bound into the design
+  int grant_arbiters = 0;
+  int grant_errors = 0;
+  longint grant_checks = 0;
+  longint grant_contended = 0;
+  longint grant_losses [3] = '{0, 0, 0};
+
+  // a register operation takes the bank, and the lanes follow in round-robin
+  // order from the lane after the one granted last
+  function automatic logic [LANES-1:0] expected_bank_grant(logic [LANES-1:0] requests, logic register_request,
+                                                           int next_lane);
+    int lane;
+    if (register_request) begin
+      return '0;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lane = (next_lane + i) % LANES;
+      if (requests[lane]) begin
+        return LANES'(1) << lane;
+      end
+    end
+    return '0;
+  endfunction
+
   function automatic void clear_expected_counts();
     for (int s = 0; s < SLICES; s++) begin
       expected_corrected[s] = 0;

@@ -42,6 +42,7 @@ module nx_scoreboard
   int skipped_steps = 0;
   int skipped_since_read = 0;
   int barrier_latency = -1;
+  bit last_skipped = 0;
 
   // latency of the most recent record to start, and its end
   int record_latency = -1;
@@ -273,6 +274,7 @@ module nx_scoreboard
           report_error($sformatf("step_skipped %b in a step of %0d records", step_skipped, step_records));
         end
         barrier_latency = cycle - last_marker_cycle;
+        last_skipped = step_skipped;
         steps++;
         if (step_records == 0) begin
           skipped_steps++;

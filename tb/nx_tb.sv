@@ -254,13 +254,18 @@ module nx_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + u_scoreboard.errors + u_axil.errors;
+    return errors + u_scoreboard.errors + u_axil.errors + grant_errors;
   endfunction
 
   function automatic void end_run();
     $display("run %s seed %0d: %0d cycles, %0d records accepted, %0d delivered, %0d beats, %0d steps",
              test_name, seed, cycle, u_scoreboard.accepted, u_scoreboard.delivered, u_scoreboard.beats,
              u_scoreboard.steps);
+    // the grant check is bound into the arbiters only by its own runs
+    if (grant_arbiters > 0) begin
+      $display("bank grants: %0d arbiters, %0d bank cycles, %0d contended, lanes that lost 1, 2 and 3 times running: %0d %0d %0d",
+               grant_arbiters, grant_checks, grant_contended, grant_losses[0], grant_losses[1], grant_losses[2]);
+    end
     if (u_scoreboard.tolerated > 0) begin
       $display("%0d beats of records abandoned by a core reset", u_scoreboard.tolerated);
     end
@@ -642,6 +647,124 @@ module nx_tb;
     // a full step afterwards
     wait_cycles(200);
     close_step(4000);
+
+    // round-robin order after a reset, on every bank of every slice
+    prepare_lists(8'hFF, 0, feed_words);
+    for (int bank = 0; bank < lanes; bank++) begin
+      align_reset(4);
+      core_reset(4, 0);
+      first_contention(bank);
+      wait_idle(400);
+    end
+
+    // resets that meet bucket writes, on one port of every slice a round
+    for (int port = 0; port < PORTS; port++) begin
+      reset_in_stream(port, feed_words);
+    end
+    close_step(4000);
+
+    // a reset that finds every bucket deeper than the reset is long
+    reset_deep_buckets(feed_words);
+  endtask
+
+  // three records a slice right after a reset, the second starting one bank
+  // before the third, so that two lanes meet on that bank before it has
+  // granted anything
+  task automatic first_contention(int bank);
+    int row_start = lanes;
+    for (int s = 0; s < SLICES; s++) begin
+      u_producer.push(s, make_record(PORTS * s, pointer_of_address(row_start + (bank + 2) % lanes), 2, random32()));
+      u_producer.push(s, make_record(PORTS * s + 1, pointer_of_address(row_start + bank - 1), 4, random32()));
+      u_producer.push(s, make_record(PORTS * s + 2, pointer_of_address(row_start + bank), 2, random32()));
+    end
+  endtask
+
+  // every producer streams records for one port of each slice in turn, so the
+  // reset finds records in the buckets and a bucket write in flight in every
+  // slice; the register file is idle
+  task automatic reset_in_stream(int port, int words);
+    logic [31:0] data;
+    int steps = u_scoreboard.steps;
+    u_cluster.set_delay(4, 4);
+    for (int p = 0; p < PRODUCERS; p++) begin
+      if (p == port) begin
+        u_producer.push(p, marker());
+      end
+      for (int i = 0; i < 24; i++) begin
+        u_producer.push(p, random_record(PORTS * ((p + i) % SLICES) + port, 0, words, 2));
+      end
+    end
+    wait_cycles(30 + port);
+    $display("core reset in a stream to port %0d of every slice, %0d records taken", port, u_scoreboard.accepted);
+    align_reset(port % 2 == 0 ? 3 : 4);
+    core_reset(port % 2 == 0 ? 3 : 4, 0);
+
+    // the step, its markers and its record flag are gone
+    axi_check(STATUS_ADDRESS, 32'h0);
+    if (u_scoreboard.steps != steps) begin
+      report_error("step_done for a step abandoned by a core reset");
+    end
+
+    // a step of markers alone is skipped after the reset
+    if (port % 2 == 1) begin
+      push_markers();
+      wait_steps(steps + 1, 200);
+      if (!u_scoreboard.last_skipped) begin
+        report_error("the first step after a core reset carried no record and was not skipped");
+      end
+    end
+
+    // every port starts with twelve credits, and the buckets hold nothing old
+    u_cluster.set_hold(1);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < CLUSTER_CREDITS + 2; i++) begin
+        u_producer.push((s + i) % PRODUCERS, random_record(PORTS * s + port, 0, words, 2));
+      end
+    end
+    wait_cycles(80);
+    for (int s = 0; s < SLICES; s++) begin
+      if (u_cluster.outstanding[PORTS * s + port] != CLUSTER_CREDITS) begin
+        report_error($sformatf("cluster %0d took %0d beats on the credits it had after the core reset, expected %0d",
+                               PORTS * s + port, u_cluster.outstanding[PORTS * s + port], CLUSTER_CREDITS));
+      end
+    end
+    u_cluster.set_hold(0);
+    wait_idle(400);
+
+  endtask
+
+  // the clusters hold their credits while records pile up in every bucket, so
+  // the reset drops full buckets and nothing of them may follow
+  task automatic reset_deep_buckets(int words);
+    int limit = cycle + 4000;
+    u_cluster.set_delay(4, 4);
+    u_cluster.set_hold(1);
+    for (int i = 0; i < BUCKET_RECORDS - 8; i++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        u_producer.push((c + i) % PRODUCERS, random_record(c, 0, words, 2));
+      end
+    end
+    while (u_producer.pending_total() != 0) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        report_error("records for clusters without credits were not taken");
+        end_run();
+      end
+    end
+    wait_cycles(40);
+    $display("core reset with %0d records held in the slices", u_scoreboard.pending);
+    align_reset(4);
+    core_reset(4, 0);
+    u_cluster.set_hold(0);
+
+    // records after the reset arrive alone and in order
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int i = 0; i < 2; i++) begin
+        u_producer.push((c + i) % PRODUCERS, random_record(c, 0, words));
+      end
+    end
+    wait_idle(2000);
+    close_step(4000);
   endtask
 
   // a master may raise a valid from the first rising edge that samples
@@ -875,6 +998,42 @@ module nx_tb;
     wait_cycles(200);
     close_step(8000);
     $display("most beats unreturned on one port: %0d", u_cluster.most_outstanding);
+
+    // a credit above twelve on every port saturates the count and sets its error bit
+    overrun_every_port();
+  endtask
+
+  task automatic overrun_every_port();
+    int words = region_words(2);
+    prepare_lists(8'hFF, 0, words);
+    u_cluster.return_extra('1);
+    wait_cycles(4);
+    for (int s = 0; s < SLICES; s++) begin
+      slice_check(s, CREDIT_ERROR, 32'hFF);
+      slice_write(s, CREDIT_ERROR, 32'hFF);
+      slice_check(s, CREDIT_ERROR, 32'h0);
+    end
+
+    // the count stayed at twelve, one port of every slice at a time so that
+    // lanes stalled for credits leave the others free
+    for (int port = 0; port < PORTS; port++) begin
+      u_cluster.set_hold(1);
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < CLUSTER_CREDITS + 2; i++) begin
+          u_producer.push((s + i) % PRODUCERS, random_record(PORTS * s + port, 0, words, 2));
+        end
+      end
+      wait_cycles(80);
+      for (int s = 0; s < SLICES; s++) begin
+        if (u_cluster.outstanding[PORTS * s + port] != CLUSTER_CREDITS) begin
+          report_error($sformatf("cluster %0d took %0d beats after a credit overrun, expected %0d", PORTS * s + port,
+                                 u_cluster.outstanding[PORTS * s + port], CLUSTER_CREDITS));
+        end
+      end
+      u_cluster.set_hold(0);
+      wait_idle(2000);
+    end
+    close_step(4000);
   endtask
 
   // steps, registers and list writes

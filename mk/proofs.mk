@@ -1,0 +1,7 @@
+# mutants that no port can show, proved by the design's cut against its mutated copy, in both revisions;
+# each proof is also run once on a bad input, which must fail
+.PHONY: mutant-proofs
+
+mutant-proofs: b0-src
+	sh tb/equivalence/run_proofs.sh
+	sh tb/equivalence/run_proofs.sh build/b0/src b0

@@ -1,0 +1,68 @@
+#!/bin/sh
+# mutants that no port can show, each proved by a miter of the design's cut against its mutated copy
+# usage: run_proofs.sh [SOURCE_TREE NAME], by default the checkout itself as a0
+set -e
+checkout=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "${1:-$checkout}" && pwd)
+work=$checkout/build/verif/equivalence/${2:-a0}
+rm -rf $work
+mkdir -p $work
+
+# the proof reads the solver's own verdict, so a time-out or crash is no pass
+prove() {
+  sed "s|@ROOT@|$root|" $checkout/tb/equivalence/$2.sby > $work/$1/$2.sby
+  (cd $work/$1 && timeout 1200 sby -f $2.sby > $2.log 2>&1) || true
+  verdict=$(grep -o -E 'DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)' $work/$1/$2.log | tail -1)
+  echo "$1: ${verdict:-no verdict}"
+  case "$verdict" in
+    *"$3"*) ;;
+    *) echo "$1: expected $3"; exit 1 ;;
+  esac
+}
+
+# copy of a module with its name changed and one more edit
+copy() {
+  mkdir -p $work/$1
+  sed -e "s/^module $2\$/module $3/" -e "$5" $root/rtl/$4 > $work/$1/$3.sv
+  if [ -n "$6" ] && cmp -s $root/rtl/$4 $work/$1/$3.sv; then
+    echo "$1: $3 not made"
+    exit 1
+  fi
+}
+
+# the register file of b0 also takes step_skipped, shared by both copies
+armed_miter() {
+  if grep -q step_skipped $root/rtl/top/nx_register_file.sv; then
+    sed 's/\.barrier_waiting(barrier_waiting),/.barrier_waiting(barrier_waiting), .step_skipped(step_skipped),/' \
+      $checkout/tb/equivalence/armed_miter.sv > $work/$1/armed_miter.sv
+  else
+    cp $checkout/tb/equivalence/armed_miter.sv $work/$1/
+  fi
+}
+
+# top mutant 105: the armed flag of the register file keeps its value through the core reset
+copy armed nx_register_file nx_register_file_mutant top/nx_register_file.sv 's/armed <= ~request;/armed <= armed | ~request;/' edit
+armed_miter armed
+prove armed armed PASS
+
+# bad input: an acknowledge left high by the reset must show at the ports
+copy acknowledge nx_register_file nx_register_file_mutant top/nx_register_file.sv \
+  '/if (!rst_n) begin/,/end else begin/ s/acknowledge <= 1.b0;/acknowledge <= 1'"'"'b1;/' edit
+armed_miter acknowledge
+prove acknowledge armed FAIL
+
+# bucket sorter copies whose bank inputs are brought out, so the banks can be left out
+probe='s/^($/(\n  output logic [321:0] probe,/; s/nx_bucket_bank u_bank (/nx_bucket_bank_probe u_bank (\n      .seen(probe[80 * k +: 80]),/; s/^endmodule$/  assign probe[321:320] = read_bank;\n\nendmodule/'
+
+# top mutant 99: in slice 6, a record written while the reset is on still counts in bucket 6
+copy fill nx_bucket_sorter nx_bucket_sorter_design slice/nx_bucket_sorter.sv "$probe"
+copy fill nx_bucket_sorter nx_bucket_sorter_mutant slice/nx_bucket_sorter.sv \
+  "$probe; s/^        fill\[c\] <= '0;\$/        fill[c] <= '0;\n        if (c == 6 \&\& written \&\& !read_select[c]) begin\n          fill[c] <= fill[c] + 1'b1;\n        end/" edit
+prove fill fill PASS
+
+# bad input: the same count kept through the whole reset must show
+copy fill_kept nx_bucket_sorter nx_bucket_sorter_design slice/nx_bucket_sorter.sv "$probe"
+copy fill_kept nx_bucket_sorter nx_bucket_sorter_mutant slice/nx_bucket_sorter.sv \
+  "$probe; s/^        fill\[c\] <= '0;\$/        fill[c] <= c == 6 ? fill[c] : '0;/" edit
+prove fill_kept fill FAIL
+echo "proofs ${2:-a0}: PASS"
