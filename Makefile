@@ -7,6 +7,8 @@ REV ?= a0
 include tools/tools.mk
 include tools/reset_unknowns.mk
 include tools/scan_shift.mk
+include tools/grant_check.mk
+include tools/eco.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
