@@ -2,9 +2,9 @@
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test test-function test-reset-unknowns test-slice-flow test-top-flow test-own-checks
+.PHONY: test test-function test-grants test-b0-function test-reset-unknowns test-slice-flow test-top-flow test-own-checks
 
-TEST_PARTS := test-function test-reset-unknowns test-slice-flow test-top-flow test-own-checks
+TEST_PARTS := test-function test-grants test-b0-function test-reset-unknowns test-slice-flow test-top-flow test-own-checks
 
 test: $(TEST_PARTS)
 
@@ -14,6 +14,16 @@ test-parts:
 
 test-function:
 	signoff run signoff/nx_exchange.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+# the bank grant check of both revisions, each with its bad cases
+test-grants: b0-src
+	$(MAKE) grant-check grant-check-cases
+	$(MAKE) grant-check grant-check-cases GRANT_DESIGN=designs/nx_exchange_b0.json GRANT_ROOT=build/b0/src GRANT_NAME=b0 \
+	  GRANT_CASES="grant_b0_three_losses:test=priority+seed=1 grant_b0_tie_order:test=workload+seed=1"
+
+# revision b0's bench, mutants and coverage, on the patched sources
+test-b0-function: b0-src
+	signoff run signoff/nx_exchange_b0.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/b0_function
 
 test-reset-unknowns: reset-unknowns reset-unknowns-case
 
