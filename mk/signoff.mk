@@ -1,36 +1,65 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 
-# every level from the RTL to GDS, the sign-off command on each, then the own checks;
-# a failing step is recorded and the rest still run, and the target fails at the end
-.PHONY: signoff signoff-slice signoff-top signoff-own signoff-summary
+# both revisions of every level from the RTL to GDS, the sign-off command on each, then the own checks and the
+# hand-off views; a failing step is recorded and the rest still run, and the target fails at the end
+.PHONY: signoff signoff-slice signoff-top signoff-own signoff-b0-slice signoff-b0-top signoff-b0-own signoff-handoff \
+  signoff-summary
+
+SIGNOFF_STEPS := slice_build slice_signoff top_build top_signoff targets ir-top ir-check flat-timing flat-clocks \
+  scan-shift b0_slice_build b0_slice_signoff b0_top_build b0_top_signoff b0_flat-timing b0_flat-clocks b0_scan-shift \
+  b0_eq handoff_a0 handoff_b0
+
+# a step's make target or command, its log and its status file
+signoff_step = { $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1)
 
 signoff: signoff-summary
 
 signoff-slice:
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) slice-gds slice-views slice-routed-picture > $(SIGNOFF_STATUS)/slice_build.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/slice_build
-	signoff run signoff/nx_slice.toml > $(SIGNOFF_STATUS)/slice_signoff.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/slice_signoff; tail -3 $(SIGNOFF_STATUS)/slice_signoff.log
+	$(call signoff_step,slice_build,$(MAKE) slice-gds slice-views slice-routed-picture)
+	$(call signoff_step,slice_signoff,signoff run signoff/nx_slice.toml); tail -3 $(SIGNOFF_STATUS)/slice_signoff.log
 
 signoff-top: signoff-slice
-	$(MAKE) top-gds top-routed-picture > $(SIGNOFF_STATUS)/top_build.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/top_build
-	signoff run signoff/nx_exchange.toml > $(SIGNOFF_STATUS)/top_signoff.log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS)/top_signoff; tail -3 $(SIGNOFF_STATUS)/top_signoff.log
+	$(call signoff_step,top_build,$(MAKE) top-gds top-routed-picture)
+	$(call signoff_step,top_signoff,signoff run signoff/nx_exchange.toml); tail -3 $(SIGNOFF_STATUS)/top_signoff.log
 
 # own checks of what the command does not measure, on the runs above
 signoff-own: signoff-top
 	for check in targets ir-top ir-check flat-timing flat-clocks; do \
-	  $(MAKE) $$check > $(SIGNOFF_STATUS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$$check; \
+	  $(call signoff_step,$$check,$(MAKE) $$check); \
 	done
-	$(MAKE) scan-shift SCAN_SHIFT_SLICE_NETLIST=$(BUILD)/nx_slice/final.v SCAN_SHIFT_TOP_NETLIST=$(BUILD)/nx_exchange/final.v \
-	  > $(SIGNOFF_STATUS)/scan-shift.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/scan-shift
+	$(call signoff_step,scan-shift,$(MAKE) scan-shift SCAN_SHIFT_SLICE_NETLIST=$(BUILD)/nx_slice/final.v \
+	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/nx_exchange/final.v)
 
-signoff-summary: signoff-own
-	@failed=0; for step in slice_build slice_signoff top_build top_signoff targets ir-top ir-check flat-timing flat-clocks scan-shift; do \
+# revision b0 by its ECO scripts on the routed a0 databases, then as a0
+signoff-b0-slice: signoff-own
+	$(call signoff_step,b0_slice_build,$(MAKE) b0-slice)
+	$(call signoff_step,b0_slice_signoff,signoff run signoff/nx_slice_b0.toml); tail -3 $(SIGNOFF_STATUS)/b0_slice_signoff.log
+
+signoff-b0-top: signoff-b0-slice
+	$(call signoff_step,b0_top_build,$(MAKE) b0-top)
+	$(call signoff_step,b0_top_signoff,signoff run signoff/nx_exchange_b0.toml); tail -3 $(SIGNOFF_STATUS)/b0_top_signoff.log
+
+B0_FLAT = FLAT_DIR=$(BUILD)/flat_b0 FLAT_SLICE_NETLIST=$(SIGNOFF_DIR)/nx_slice_b0/layout/final.v \
+  FLAT_SLICE_SPEF_SS=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/SS.spef FLAT_SLICE_SPEF_FF=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/FF.spef \
+  FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/nx_exchange_b0/layout/final.v FLAT_TOP_SPEF_SS=$(SIGNOFF_DIR)/nx_exchange_b0/parasitics/SS.spef \
+  FLAT_TOP_SPEF_FF=$(SIGNOFF_DIR)/nx_exchange_b0/parasitics/FF.spef
+
+signoff-b0-own: signoff-b0-top
+	for check in flat-timing flat-clocks; do \
+	  $(call signoff_step,b0_$$check,$(MAKE) $$check $(B0_FLAT)); \
+	done
+	$(call signoff_step,b0_scan-shift,$(MAKE) scan-shift-b0)
+	$(call signoff_step,b0_eq,$(MAKE) eq-b0)
+
+signoff-handoff: signoff-b0-own
+	$(call signoff_step,handoff_a0,$(MAKE) handoff REV=a0)
+	$(call signoff_step,handoff_b0,$(MAKE) handoff REV=b0)
+
+signoff-summary: signoff-handoff
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
-	  printf '%-16s %s\n' $$step "$$([ "$$status" = 0 ] && echo passed || echo "failed ($$status)")"; \
+	  printf '%-18s %s\n' $$step "$$([ "$$status" = 0 ] && echo passed || echo "failed ($$status)")"; \
 	  [ "$$status" = 0 ] || failed=1; \
-	done; grep -h '^SIGNOFF ' $(SIGNOFF_STATUS)/slice_signoff.log $(SIGNOFF_STATUS)/top_signoff.log; exit $$failed
+	done; grep -h '^SIGNOFF ' $(SIGNOFF_STATUS)/*signoff.log; exit $$failed

@@ -37,6 +37,7 @@ name = "nx_slice"
 lef = "$slice_views/nx_slice.lef"
 gds = "$b0_slice/final.gds"
 lib = { slow = "$slice_views/nx_slice_slow.lib", typical = "$slice_views/nx_slice_typical.lib", fast = "$slice_views/nx_slice_fast.lib" }
+report = "build/signoff/nx_slice_b0/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
