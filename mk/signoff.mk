@@ -32,14 +32,16 @@ signoff-own: signoff-top
 	$(call signoff_step,scan-shift,$(MAKE) scan-shift SCAN_SHIFT_SLICE_NETLIST=$(BUILD)/nx_slice/final.v \
 	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/nx_exchange/final.v)
 
-# revision b0 by its ECO scripts on the routed a0 databases, then as a0
+# revision b0 by its ECO scripts on the routed a0 databases, then as a0; until runs/signoff.csv holds b0's
+# figures, B0_RECORD=--record writes them in place of the comparison
+B0_RECORD ?=
 signoff-b0-slice: signoff-own
 	$(call signoff_step,b0_slice_build,$(MAKE) b0-slice)
-	$(call signoff_step,b0_slice_signoff,signoff run signoff/nx_slice_b0.toml); tail -3 $(SIGNOFF_STATUS)/b0_slice_signoff.log
+	$(call signoff_step,b0_slice_signoff,signoff run signoff/nx_slice_b0.toml $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_slice_signoff.log
 
 signoff-b0-top: signoff-b0-slice
 	$(call signoff_step,b0_top_build,$(MAKE) b0-top)
-	$(call signoff_step,b0_top_signoff,signoff run signoff/nx_exchange_b0.toml); tail -3 $(SIGNOFF_STATUS)/b0_top_signoff.log
+	$(call signoff_step,b0_top_signoff,signoff run signoff/nx_exchange_b0.toml $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_top_signoff.log
 
 B0_FLAT = FLAT_DIR=$(BUILD)/flat_b0 FLAT_SLICE_NETLIST=$(SIGNOFF_DIR)/nx_slice_b0/layout/final.v \
   FLAT_SLICE_SPEF_SS=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/SS.spef FLAT_SLICE_SPEF_FF=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/FF.spef \

@@ -4,34 +4,34 @@ nx_exchange,bench_record_latency_cycles,11
 nx_exchange,bench_sustained_permille,778
 nx_exchange,bench_window_end_ns,7573
 nx_exchange,bench_window_start_ns,5795
-nx_exchange,cell_area_um2,3441.4
+nx_exchange,cell_area_um2,3728.81
 nx_exchange,core_area_um2,160316
 nx_exchange,die_area_um2,160324
-nx_exchange,excepted_endpoints,10
+nx_exchange,excepted_endpoints,12
 nx_exchange,exceptions,6
-nx_exchange,hold_slack_ns,7e-05
+nx_exchange,hold_slack_ns,0.006197
 nx_exchange,max_delays_ns,0.889
 nx_exchange,period_ns,0.889
-nx_exchange,power_mw,562.932
-nx_exchange,setup_slack_ns,-0.008471
-nx_exchange,synth_cells,10556
-nx_exchange,timed_endpoints,30037
-nx_exchange,wire_length_um,369357
+nx_exchange,power_mw,564.33
+nx_exchange,setup_slack_ns,0.0109
+nx_exchange,synth_cells,10724
+nx_exchange,timed_endpoints,30038
+nx_exchange,wire_length_um,370876
 nx_slice,bench_barrier_latency_cycles,8
 nx_slice,bench_record_latency_cycles,11
 nx_slice,bench_sustained_permille,778
 nx_slice,bench_window_end_ns,7573
 nx_slice,bench_window_start_ns,5795
-nx_slice,cell_area_um2,2872.11
+nx_slice,cell_area_um2,2807.25
 nx_slice,core_area_um2,16558.4
 nx_slice,die_area_um2,16558.4
 nx_slice,excepted_endpoints,0
 nx_slice,exceptions,2
-nx_slice,hold_slack_ns,0.009436
+nx_slice,hold_slack_ns,0.010202
 nx_slice,period_ns,0.889
-nx_slice,power_mw,68.8661
-nx_slice,setup_slack_ns,0.086654
+nx_slice,power_mw,68.9898
+nx_slice,setup_slack_ns,0.081421
 nx_slice,slice_aspect_error_um,0
 nx_slice,synth_cells,14096
 nx_slice,timed_endpoints,18712
-nx_slice,wire_length_um,250367
+nx_slice,wire_length_um,247453
