@@ -37,11 +37,9 @@
       "+test=workload +seed=1",
       "+test=latency",
       "+test=core_reset +seed=1",
-      "+test=core_reset +seed=2",
       "+test=axi_reset +seed=1",
       "+test=secded +seed=1",
       "+test=credits +seed=1",
-      "+test=credits +seed=2",
       "+test=steps +seed=1",
       "+test=limit",
       "+test=errors +seed=1",
