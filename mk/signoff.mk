@@ -18,11 +18,11 @@ signoff: signoff-summary
 signoff-slice:
 	mkdir -p $(SIGNOFF_STATUS)
 	$(call signoff_step,slice_build,$(MAKE) slice-gds slice-views slice-routed-picture)
-	$(call signoff_step,slice_signoff,signoff run signoff/nx_slice.toml); tail -3 $(SIGNOFF_STATUS)/slice_signoff.log
+	$(call signoff_step,slice_signoff,signoff run signoff/nx_slice.toml $(SIGNOFF_FLAGS)); tail -3 $(SIGNOFF_STATUS)/slice_signoff.log
 
 signoff-top: signoff-slice
 	$(call signoff_step,top_build,$(MAKE) top-gds top-routed-picture)
-	$(call signoff_step,top_signoff,signoff run signoff/nx_exchange.toml); tail -3 $(SIGNOFF_STATUS)/top_signoff.log
+	$(call signoff_step,top_signoff,signoff run signoff/nx_exchange.toml $(SIGNOFF_FLAGS)); tail -3 $(SIGNOFF_STATUS)/top_signoff.log
 
 # own checks of what the command does not measure, on the runs above
 signoff-own: signoff-top
@@ -32,16 +32,19 @@ signoff-own: signoff-top
 	$(call signoff_step,scan-shift,$(MAKE) scan-shift SCAN_SHIFT_SLICE_NETLIST=$(BUILD)/nx_slice/final.v \
 	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/nx_exchange/final.v)
 
+# SIGNOFF_FLAGS=--release applies the release bars to every run
+SIGNOFF_FLAGS ?=
+
 # revision b0 by its ECO scripts on the routed a0 databases, then as a0; until runs/signoff.csv holds b0's
 # figures, B0_RECORD=--record writes them in place of the comparison
 B0_RECORD ?=
 signoff-b0-slice: signoff-own
 	$(call signoff_step,b0_slice_build,$(MAKE) b0-slice)
-	$(call signoff_step,b0_slice_signoff,signoff run signoff/nx_slice_b0.toml $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_slice_signoff.log
+	$(call signoff_step,b0_slice_signoff,signoff run signoff/nx_slice_b0.toml $(SIGNOFF_FLAGS) $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_slice_signoff.log
 
 signoff-b0-top: signoff-b0-slice
 	$(call signoff_step,b0_top_build,$(MAKE) b0-top)
-	$(call signoff_step,b0_top_signoff,signoff run signoff/nx_exchange_b0.toml $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_top_signoff.log
+	$(call signoff_step,b0_top_signoff,signoff run signoff/nx_exchange_b0.toml $(SIGNOFF_FLAGS) $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_top_signoff.log
 
 B0_FLAT = FLAT_DIR=$(BUILD)/flat_b0 FLAT_SLICE_NETLIST=$(SIGNOFF_DIR)/nx_slice_b0/layout/final.v \
   FLAT_SLICE_SPEF_SS=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/SS.spef FLAT_SLICE_SPEF_FF=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/FF.spef \
