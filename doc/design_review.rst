@@ -9,6 +9,10 @@ were found later from the plan and were handled in the same way. Every
 testbench run named below passes on the RTL (the run table gives the commit).
 Rows R10 to R12 and R17 were checked on the routed levels by flat timing and
 the clock report (run r08); where a check still misses, the row says so.
+Rows R18 to R30 come from a review of the revised clock plan for the port
+registers of both levels (*Mooneye-NX net exchange*, section Clock tree and
+power grid), worked from the requirements and the plan alone; the fix column
+gives what was built, and runs r11 and r12 measure it.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +203,136 @@ the clock report (run r08); where a check still misses, the row says so.
        between clk and aclk.
      - flat timing at SS and FF on the clk to aclk paths with the added
        uncertainty (run r08), as for R12
+   * - R18
+     - The trunk to the outer slices runs 78 um from the clk port to the strip's
+       mid-height and 331 um along it, and the spine waits for the slices. The
+       mean insertion is the sum of that trunk and the slice's own latency,
+       606 to 633 ps at SS in the first pass, against 400 ps.
+     - serious
+     - SLVT tree cells at both levels, the slices' own trunk from the clk port,
+       and the spine's tree behind a delay chain sized to the latest slice.
+       The mean fell to 408.6 ps at SS. The 400 ps target stays open with that
+       figure and what limits it.
+     - flat clock report (r11, r12)
+   * - R19
+     - A spine register launches to a slice's link register at SS. Launch and
+       capture clocks part at the clk port, so the whole insertion is
+       unshared, and the window lets the two registers sit apart. At 633 ps
+       the data were left 769 ps against the 800 ps budgeted.
+     - serious
+     - The budget is derived again from the measured insertion of about 410 ps
+       and the 15 ps aim of the window, leaving 807 ps (*Mooneye-NX net
+       exchange*, Slice boundary timing).
+     - flat timing at SS on the links and the register bus (r11, r12)
+   * - R20
+     - The window was read two ways: as the distance of each register from the
+       mean, and as the latest less the earliest arrival.
+     - minor
+     - The clock report holds every register on a port path within 30 ps of
+       the mean of all such clk registers of both levels, aim 15 ps, and the
+       aclk registers within 25 ps of the clk mean. The 5 ps port skew stays
+       in the uncertainty of the paths between clk and aclk.
+     - flat clock report at SS and FF (r11, r12)
+   * - R21
+     - Wire delay is equal at SS and FF, while cell delay falls by almost half.
+       A slice whose clock path holds more wire than the spine's cannot be
+       matched at both corners by cells alone.
+     - serious
+     - Every chain and pin buffer is chosen to minimize the larger of the SS
+       and FF gaps, first on global routes and again on extracted wires. The
+       measured window is 15.4 ps at SS and 10.3 ps at FF.
+     - flat clock report at SS and FF (r11, r12)
+   * - R22
+     - A buffer at a slice's pin can only add delay, so a slice that the tree
+       leaves late cannot be brought onto the mean.
+     - minor
+     - The spine waits for the latest slice, measured without its pin buffer,
+       so every other slice is early or on time. On extracted wires a pin
+       buffer may also be taken out.
+     - flat clock report (r11, r12)
+   * - R23
+     - Flat timing derates both branches from the clk port, which neither
+       level's own run models, and the offset of a slice from the mean can be
+       on opposite sides at SS and FF. 5 ps of port hold in each level's run
+       may not cover it.
+     - serious
+     - The window was brought to 15.4 ps at SS and 10.3 ps at FF, and flat
+       timing judges every path that crosses the boundary in both modes at SS
+       and FF: hold +8.1 ps at SS and +6.2 ps at FF.
+     - flat timing at SS and FF (r11, r12)
+   * - R24
+     - The view states the port-register latency from a sharp edge at the clk
+       pin, while the pin sees the trunk's or a pin buffer's edge.
+     - minor
+     - The top adds the change in the view's own clock tree paths between a
+       sharp edge and the pin's edge, and bars pin buffers whose edge passes
+       35 ps.
+     - flat clock report (r11, r12)
+   * - R25
+     - A view written from another routed slice than the one handed off would
+       leave the slices off the mean while the top's own run still passes.
+     - minor
+     - The views are made from the routed slice by the same make chain, whose
+       content stamps rebuild them when the slice changes, and the flat clock
+       report measures the slices' real registers, so a stale view shows as a
+       window miss.
+     - flat clock report (r12)
+   * - R26
+     - In revision b0, ECO 1 adds flops at existing clock leaves of the slice.
+       A leaf that also clocks port registers gets later with the added load,
+       while the top's trims stay frozen.
+     - minor
+     - The ECO puts each new flop on a leaf near it and measures the result,
+       and the flat clock report is run on b0 as on a0.
+     - flat clock report on b0
+   * - R27
+     - The register read path ends on an aclk register and spends the ECO room
+       of revision b0. The aclk chain can leave the aclk registers up to 25 ps
+       off the clk mean.
+     - minor
+     - The aclk chain uses low-threshold BUFx4 cells and is sized on both
+       corners to the clk mean. The read path's slack is read in the top's
+       run after the chain's last sizing.
+     - top run and flat timing on the read path (r12)
+   * - R28
+     - scan_in and scan_out could count as port paths, and their first and
+       last flops would join the window.
+     - minor
+     - In func mode scan_en is held at 0, so no scan data path is timed, and
+       the clock report selects registers in func mode only.
+     - flat clock report (r12)
+   * - R29
+     - In test both clock ports carry the tester's clock, and the capture
+       cycle times the paths between clk and aclk as in function mode, but the
+       integration notes bound the port skew only for clk and its divided
+       clock.
+     - minor
+     - The integration notes apply the 5 ps bound to the shift clock too.
+     - integration notes, Clocks
+   * - R30
+     - The integration notes gave the clk insertion at one corner and nothing
+       for aclk, while the chip needs the port-register arrival at each
+       corner.
+     - minor
+     - The integration notes give the mean, earliest and latest port-register
+       arrival for clk and aclk at SS and FF.
+     - integration notes, Clocks (r12)
+
+The same review worked these cases through the clock plan and found it right:
+
+* TT. Extraction is equal at every corner, so each gap changes linearly with
+  the cell delay between SS and FF, and a window met at both holds at TT.
+* Shift mode. Both ports carry one 10 ns clock through the same trees and pin
+  buffers, no chain mixes clk and aclk flops, and the slice chains run from
+  the top's scan ports through the slices' scan pins with 5000 ps external
+  delays, which leave over 4.9 ns of setup and a hold that no window can
+  break.
+* Mirrored slices. MY keeps every pin at the distance from the spine that R0
+  gives it and leaves the slice's tree and extraction as they are, so one
+  view serves all eight slices, and each may get its own pin buffer.
+* Bank arbitration loop in b0. The pin buffer and its edge lie on the clock
+  path that both ends of the loop share, where the common-path correction
+  removes the derate, so the 90 ps of ECO room there are untouched.
+* Paths between clk and aclk. Both ends lie in the spine and are timed in the
+  top's own run with the port skew in the uncertainty, so the 25 ps bound
+  sets the number of hold buffers, not correctness.

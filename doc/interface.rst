@@ -384,7 +384,8 @@ Top registers
 At LANES 5 the ID register reads 0x4E58_0805. In revision b0 the skipped-step
 count increments with each pulse of step_skipped and saturates at 255. A read
 of SPARE returns the count and clears it in the cycle in which the core serves
-the read.
+the read. A write to SPARE leaves the count as it is. A core reset clears the
+count, and an AXI4-Lite reset alone keeps it.
 
 Slice registers
 ---------------
@@ -575,11 +576,18 @@ Bank arbitration
 Each list bank has its own arbiter. A register operation on the bank takes it
 first. In revision a0, lanes that request the same bank are granted in
 round-robin order, and a lane that is not granted requests again in the next
-cycle. Revision b0 adds one rule. A lane that requests its bank and loses it
-in two cycles running takes priority over round-robin in the cycle after them.
-A loss to a register operation counts. When two or more lanes hold priority on
-one bank, round-robin order decides among them. A grant clears the lane's loss
-history.
+cycle. After a core reset the order starts at lane 0. After each grant it
+starts at the lane after the one granted, in rising lane order with
+wrap-around, and a cycle without a grant, one taken by a register operation
+included, leaves it unchanged.
+
+Revision b0 adds one rule. A lane that requests its bank and loses it in two
+cycles running takes priority over round-robin in the cycle after them, and
+keeps it while it goes on losing. A loss to a register operation counts. When
+two or more lanes hold priority on one bank, round-robin order decides among
+them. A grant, a cycle in which the lane does not request, and a core reset
+clear the lane's loss history, and a priority grant moves the round-robin
+order as any other grant does.
 
 Arbitration sets when beats appear but never changes the order of beats for
 one cluster.

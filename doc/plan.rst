@@ -99,7 +99,9 @@ Units
      - dispatcher
      - Fills a lane's next-record register with the head record of a
        non-empty bucket whose cluster no lane holds, so one lane at a time
-       serves a cluster and per-cluster order is kept.
+       serves a cluster and per-cluster order is kept. The choice among such
+       buckets is free; only per-cluster order, the latencies and the
+       sustained rate are required.
    * - slice
      - fan-out lane (LANES)
      - Holds the current and the next record. It requests the bank of its
@@ -419,35 +421,83 @@ to the inner list column.
 Clock tree and power grid
 =========================
 
-clk enters at the spine's north edge. The top's tree drives the spine's
-registers and the clk pin of each slice, and each slice has its own tree. Insertion delay is
-planned at most 400 ps at SS. The top's tree balances each slice's pin arrival plus the
-slice's own insertion delay against the spine's registers. The registers on
-port paths at both levels then lie within the sign-off skew limit. Port
-budgets count from the mean clock arrival at the port registers. aclk drives a
-small tree in the spine, which gets the same insertion target as the spine's
-clk registers so that clk to aclk paths see only the skew of the ports and the
-trees. Clock gates are instances of nx_clock_gate with scan_en as their test
+clk enters at the spine's north edge. The top has two clock trees from the
+clk port: the spine's tree drives the spine's registers, and a trunk of its
+own drives the clk pin of each slice. Each slice has its own tree. All trees
+are built from SLVT buffers, which no other cell of either level uses (2.3% of
+the slice's cells). Insertion delay is planned at most 400 ps at SS.
+
+Every register on a port path of either level takes the clock at one mean
+arrival, which is also the reference of every port budget. The registers on
+port paths are those that start or end a path through a top-level port or a
+slice pin, except the clock and scan enable pins. They are the spine's port
+registers (producer ports with their ready registers, the step outputs and
+the AXI4-Lite interface) and, inside each slice, the registers behind its link,
+register bus, cluster and trace pins. The mean is kept at each corner as
+follows.
+
+* The slice's tree has a 20 ps skew bound and a 50 ps slew bound at SS.
+  The slice's view folder states, for each corner, the mean, earliest and
+  latest clock arrival at its port registers, counted from a sharp edge at
+  its clk pin. The top corrects this latency for the edge at the pin with the
+  clock tree paths of the slice's timing view.
+* The spine's tree is built with the slices' clk pins off the clk net. The
+  slices' trunk is then built from a root cell beside the clk port, balanced
+  among the eight pins.
+* A delay chain in front of the spine's tree makes the spine's port registers
+  wait for the latest slice's port registers. Cells are added one at a time
+  while the larger of the SS and FF gaps shrinks, because cells and wires
+  scale differently between the corners.
+* Each other slice may get one buffer at its clk pin, chosen so that its port
+  registers lie as close to the spine's mean as possible at both corners. The
+  buffer keeps the edge at the pin under 35 ps.
+* aclk's small tree gets a delay chain at its root, sized in the same way to
+  the mean of the spine's clk port registers.
+* After routing, the three are sized again on extracted wires: the spine's
+  chain, the slices' buffers (including none), then the aclk chain.
+
+The flat clock report (``make flat-clocks``) measures the port registers of
+both levels on the routed, extracted netlists. Their arrivals must lie within
+30 ps of one mean at SS and FF, and the aim is 15 ps so that the margin is not
+spent. The aclk registers are held within 25 ps of the clk mean, which leaves
+5 ps for the skew between the clock ports. Each level keeps at least 5 ps of
+hold at its ports in its own run, and flat timing judges the paths that cross
+the boundary. The clock report also judges the mean insertion against 400 ps
+at SS.
+
+Clock gates are instances of nx_clock_gate with scan_en as their test
 enable. Leaf buffers keep spare fanout for the flops that the ECOs add.
 
 The slice grid uses M1 and M2 rails along the rows and vertical M5 straps,
 which also cross the macros and reach their M4 supply pins. The slice's supply
 pins are its M5 straps. The straps over the far list column leave the tracks
-for the trace wires. The top adds horizontal M6 strap pairs about 5.5 um apart
-and vertical M7 straps 10.8 um apart over the spine, the channels and the
-slices, and joins each slice where its M6 straps cross the slice's M5 straps.
-M7 carries the top's supply pins. At the first pitches of 11 um and 21.6 um
-the M6 runs between the M7 straps took nine tenths of the drop into the
-slices (3.6%, run r07), and the halved pitches bring it to 0.8%.
+for the trace wires. The rows east of the bucket banks meet the regular straps
+only at their east end, so one more strap pair runs half a pitch before the
+last. Rows end a halo from the banks, up to a strap pitch short of the nearest
+strap, so every clock cell more than a quarter pitch from a strap pair that
+crosses its row is moved to the nearest one after the tree is built.
+
+The top adds horizontal M6 strap pairs about 5.5 um apart and vertical M7
+straps 10.8 um apart over the spine, the channels and the slices, and joins
+each slice where its M6 straps cross the slice's M5 straps. One M6 pair is
+centred on the slices' mid-height. M7 carries the top's supply pins. At the
+first pitches of 11 um and 21.6 um the M6 runs between the M7 straps took nine
+tenths of the drop into the slices (3.6%, run r07), and the halved pitches
+bring it under 1%.
 
 The slice's share of the drop is measured with the slice fed at those
-crossings, 561 points for each rail, which ``scripts/slice_feeds.py`` writes
+crossings, 594 points for each rail, which ``scripts/slice_feeds.py`` writes
 from the routed top into ``signoff/nx_slice_feeds.toml``. The file must be
 written again when the top's M6 grid or the slice's straps move. The top's
 share is measured by ``scripts/ir_top.tcl``, which draws each slice's current
-at its crossings in proportion to the slice's own current map, because the
-sign-off command draws a whole slice's current at one row of nodes at its
-mid-height. Both shares are judged against 1% of 0.63 V (6.3 mV).
+at its crossings in proportion to the slice's own current map. The sign-off
+command instead draws a whole slice's current at the middle of each of its M5
+pin shapes, one row of nodes at the slice's mid-height, so its figure turns on
+how far each rail's M6 strap lies from that row (run r10). Both shares are
+judged against 1% of 0.63 V (6.3 mV). The slice's power counts the Liberty
+power of each SRAM macro and, in addition, the macro power of the section IR
+drop below (2.0 mW a list bank and 1.6 mW a bucket bank), 57.1 of the slice's
+69.0 mW, so the drop figures of both levels are conservative on that count.
 
 Slice implementation
 ====================
@@ -513,13 +563,11 @@ of 110 flops (scan_in[19]), none ending on a synchronizer's first stage.
 scan_en has a buffer tree with a fanout of at most 32. The chains of slice s
 pass through its own scan pins on scan_in[2s+1:2s].
 
-The tree builder adds each slice's latest internal sink, as the slice's timing
-view gives it, to the arrival at the slice's clk pin, so the slices' registers
-and the spine's meet. The spine's clk registers therefore sit at about 590 ps
-at SS, and the 400 ps insertion limit is missed. The aclk registers are
-brought to the clk registers' mean by a chain of BUFx4 cells at the aclk root,
-sized on the worse of the two corners after the tree and again on extracted
-wires after routing.
+The clock trees, the spine's delay chain, the slices' pin buffers and the
+aclk chain are built as described in the section Clock tree and power grid.
+The aclk chain uses BUFx4 cells of low threshold and the spine's chain BUFx4
+cells of the tree's own threshold, so that each scales with what it is held
+to.
 
 Port paths need hold margin in proportion to the insertion delay, because the
 5% derates act on clock paths that share only the root with the port's
@@ -619,9 +667,10 @@ Slice boundary timing
 The slice link and the register bus cross the slice boundary in one clk cycle,
 from a register at the spine to a register at the slice pin, or back. Of the
 889 ps period, 27 ps go to setup uncertainty. The launch and capture clocks of
-these paths part at the top of the tree, which leaves up to 400 ps of
-insertion delay unshared. The 5% early and late derates take 20 ps of it on
-each side. That leaves 822 ps for the data.
+these paths part at the clk port, which leaves the whole insertion delay
+unshared, about 435 ps at SS. The 5% early and late derates take 22 ps of it
+on each side, and the port registers of both levels may lie up to 15 ps from
+their mean (the aim of the clock report). That leaves 803 ps for the data.
 
 .. list-table::
    :header-rows: 1
@@ -632,11 +681,11 @@ each side. That leaves 822 ps for the data.
      - 550
    * - slice: pin to the first register, or last register to the pin
      - 250
-   * - total, against 822
+   * - total, against 803
      - 800
 
-The 22 ps left over absorb the difference between the mean clock arrival and
-the arrival at these registers. The slice's link and register-bus flops sit at
+The 3 ps left over are margin, and flat timing on the routed levels judges
+these paths. The slice's link and register-bus flops sit at
 its pins. Minimum delays are budgeted on both sides for hold at FF, and the
 slice's port budgets stand in its own sign-off configuration.
 

@@ -134,10 +134,56 @@ trees and the parasitics are extracted from the routed layout.
      - 0
      - 18,134 and 23,811
      - as r06, r07
+   * - r11
+     - 105d64f
+     - both
+     - clock trees, flow extraction
+     - 26.4
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - as r12
+     - as r12
+   * - r12
+     - 0976abe
+     - slice
+     - whole sign-off
+     - 81.4
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 17,289
+     - 90.99 x 181.98
+   * - r12
+     - 0976abe
+     - top
+     - whole sign-off
+     - 10.9
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 26,479
+     - 850.70 x 188.46
+   * - r12
+     - 0976abe
+     - both
+     - flat timing
+     - 20.7
+     - 0
+     - 6.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
 outline), r06 (whole sign-off run of the slice), r07 (routed top and its whole
 sign-off run), r08 (flat timing and clocks across the levels), r09 (make signoff from a
-clean checkout). ``runs/signoff.csv`` holds
+clean checkout), r10 (the top's drop as the sign-off command draws it), r11
+(one clock arrival for the port registers, and insertion), r12 (closure runs of
+revision a0). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.

@@ -315,15 +315,14 @@ list bank and 1.6 mW a bucket bank, 16.4 mW in all). The macro models are
 typical-only, and both counts are added, so every drop figure here rests on
 an estimate that is conservative on that count.
 
-Open
-====
+Outcome
+=======
 
-No routed top exists with the new grid, so the command's figure after the
-change is not measured. Scaling the M5 run from 0.622 to 0.336 um on both
-rails gives about 24 mV on VSS and 26 mV on VDD (3.4% and 3.8% of 0.7 V), an
-estimate that the next whole run replaces. It remains above the command's
-limit, and the item in ``signoff/pending`` keeps its reason. After that run
-the feed points must be written again (``make ir-feeds``), since every
-crossing moves up 0.286 um, and the slice's fed drop and the own analysis of
-the top must be run again on them. The effect of the moved M6 straps on the
-routing and on the producer ports' setup is not yet known.
+The top was routed again with the centred M6 pair (run r12, with the clock
+trees of run r11). The command then read 3.51% on VDD and 3.52% on VSS, so the
+two rails now agree under its model, and both stay above its 1% limit; the
+row in ``signoff/pending`` keeps its reason. The feed points were written
+again (594 a rail, with the slice's new strap pair east of the bucket banks),
+the slice's fed drop reads 0.58% (4.04 mV), and the own analysis of the top
+reads 5.50 mV on VDD and 5.39 mV on VSS (0.87% of 0.63 V). The producer
+ports' setup at SS passes (+10.9 ps over the whole top).
