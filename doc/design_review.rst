@@ -211,8 +211,9 @@ gives what was built, and runs r11 and r12 measure it.
      - serious
      - SLVT tree cells at both levels, the slices' own trunk from the clk port,
        and the spine's tree behind a delay chain sized to the latest slice.
-       The mean fell to 408.6 ps at SS. The 400 ps target stays open with that
-       figure and what limits it.
+       The mean fell to 408.6 ps at SS, and to 433.4 ps once the slice's drop
+       was repaired (run r12). The 400 ps target stays open with that figure
+       and what limits it.
      - flat clock report (r11, r12)
    * - R19
      - A spine register launches to a slice's link register at SS. Launch and
@@ -220,8 +221,8 @@ gives what was built, and runs r11 and r12 measure it.
        unshared, and the window lets the two registers sit apart. At 633 ps
        the data were left 769 ps against the 800 ps budgeted.
      - serious
-     - The budget is derived again from the measured insertion of about 410 ps
-       and the 15 ps aim of the window, leaving 807 ps (*Mooneye-NX net
+     - The budget is derived again from the measured insertion of about 435 ps
+       and the 15 ps aim of the window, leaving 803 ps (*Mooneye-NX net
        exchange*, Slice boundary timing).
      - flat timing at SS on the links and the register bus (r11, r12)
    * - R20
@@ -240,7 +241,7 @@ gives what was built, and runs r11 and r12 measure it.
      - serious
      - Every chain and pin buffer is chosen to minimize the larger of the SS
        and FF gaps, first on global routes and again on extracted wires. The
-       measured window is 15.4 ps at SS and 10.3 ps at FF.
+       measured window is 21.5 ps at SS and 18.2 ps at FF (run r12).
      - flat clock report at SS and FF (r11, r12)
    * - R22
      - A buffer at a slice's pin can only add delay, so a slice that the tree
@@ -256,9 +257,9 @@ gives what was built, and runs r11 and r12 measure it.
        on opposite sides at SS and FF. 5 ps of port hold in each level's run
        may not cover it.
      - serious
-     - The window was brought to 15.4 ps at SS and 10.3 ps at FF, and flat
+     - The window was brought to 21.5 ps at SS and 18.2 ps at FF, and flat
        timing judges every path that crosses the boundary in both modes at SS
-       and FF: hold +8.1 ps at SS and +6.2 ps at FF.
+       and FF: hold +9.0 ps at SS and +6.2 ps at FF (run r12).
      - flat timing at SS and FF (r11, r12)
    * - R24
      - The view states the port-register latency from a sharp edge at the clk

@@ -952,6 +952,26 @@ testbench is self-checking and is written from this specification and
    * - stall
      - a held port in every slice, which stops only its own lane and the one
        record queued behind it, in eight rounds over the ports
+   * - priority (b0)
+     - lanes that lose their bank once, twice and three times running, two
+       and more lanes with priority on one bank, and losses to register
+       operations
+   * - spare (b0)
+     - the skipped-step count after each reset, its increments, saturation,
+       clear on read, a read in the cycle of an increment, and each reset in
+       the middle of a read
+
+The core_reset runs also reset the core with records in every bucket and with
+lanes meeting on every bank, and the credits run returns one credit too many
+on every port. Revision b0's bench is a patch on a0's (``eco/tb``) and runs
+the priority and spare runs in place of the second seeds of core_reset and
+credits, as the sign-off command takes twelve runs.
+
+A grant check outside the bench (``make grant-check``) binds a model of the
+bank arbitration rules of either revision into every bank arbiter and checks
+each grant in every run, because the sign-off bench may not reach inside the
+design. Mutants that no port can show are settled by equivalence proofs of the
+changed logic against the design (``make mutant-proofs``).
 
 The barrier and the credit rules of the links and the cluster ports are
 model-checked before their RTL in two models, one of the messages and one of
