@@ -51,3 +51,8 @@ $(B0_SLICE_VIEW): FORCE
 b0-synth: $(B0_SRC)/done $(B0_SLICE_VIEW)
 	$(MAKE) slice-synth SLICE_DIR=$(B0_DIR)/nx_slice SLICE_RTL='$(B0_SLICE_RTL)'
 	$(MAKE) top-synth TOP_DIR=$(B0_DIR)/nx_exchange TOP_RTL='$(B0_TOP_RTL)' SLICE_SLOW_LIB=$(B0_SLICE_VIEW)
+
+# the ECO scripts read both b0 netlists; each is replaced only when its text changes, so the ECO reruns
+# only then
+$(B0_DIR)/nx_slice/synth/nx_slice.v $(B0_DIR)/nx_exchange/nx_exchange.v: b0-synth
+	+@:
