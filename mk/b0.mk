@@ -49,10 +49,12 @@ $(B0_SLICE_VIEW): FORCE
 	cmp -s $(B0_SLICE_VIEW_A0) $@ || cp $(B0_SLICE_VIEW_A0) $@
 
 b0-synth: $(B0_SRC)/done $(B0_SLICE_VIEW)
-	$(MAKE) slice-synth SLICE_DIR=$(B0_DIR)/nx_slice SLICE_RTL='$(B0_SLICE_RTL)'
-	$(MAKE) top-synth TOP_DIR=$(B0_DIR)/nx_exchange TOP_RTL='$(B0_TOP_RTL)' SLICE_SLOW_LIB=$(B0_SLICE_VIEW)
+	$(MAKE) slice-synth B0_SYNTHESIS=1 SLICE_DIR=$(B0_DIR)/nx_slice SLICE_RTL='$(B0_SLICE_RTL)'
+	$(MAKE) top-synth B0_SYNTHESIS=1 TOP_DIR=$(B0_DIR)/nx_exchange TOP_RTL='$(B0_TOP_RTL)' SLICE_SLOW_LIB=$(B0_SLICE_VIEW)
 
 # the ECO scripts read both b0 netlists; each is replaced only when its text changes, so the ECO reruns
-# only then
+# only then; the synthesis runs themselves make the netlists by the levels' own rules
+ifndef B0_SYNTHESIS
 $(B0_DIR)/nx_slice/synth/nx_slice.v $(B0_DIR)/nx_exchange/nx_exchange.v: b0-synth
 	+@:
+endif
