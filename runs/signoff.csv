@@ -35,3 +35,24 @@ nx_slice,slice_aspect_error_um,0
 nx_slice,synth_cells,14096
 nx_slice,timed_endpoints,18712
 nx_slice,wire_length_um,247453
+nx_slice_b0,bench_barrier_latency_cycles,8
+nx_slice_b0,bench_record_latency_cycles,11
+nx_slice_b0,bench_sustained_permille,776
+nx_slice_b0,bench_window_end_ns,7573
+nx_slice_b0,bench_window_start_ns,5795
+nx_slice_b0,cell_area_um2,2844.56
+nx_slice_b0,core_area_um2,16558.4
+nx_slice_b0,die_area_um2,16558.4
+nx_slice_b0,eco_cells_removed,0
+nx_slice_b0,eco_cells_resized,753
+nx_slice_b0,eco_disturbance,335
+nx_slice_b0,excepted_endpoints,0
+nx_slice_b0,exceptions,2
+nx_slice_b0,hold_slack_ns,0.010202
+nx_slice_b0,period_ns,0.889
+nx_slice_b0,power_mw,69.1475
+nx_slice_b0,setup_slack_ns,0.018729
+nx_slice_b0,slice_aspect_error_um,0
+nx_slice_b0,synth_cells,14296
+nx_slice_b0,timed_endpoints,18752
+nx_slice_b0,wire_length_um,248841
