@@ -17,6 +17,27 @@ nx_exchange,setup_slack_ns,0.0109
 nx_exchange,synth_cells,10724
 nx_exchange,timed_endpoints,30038
 nx_exchange,wire_length_um,370876
+nx_exchange_b0,bench_barrier_latency_cycles,8
+nx_exchange_b0,bench_record_latency_cycles,11
+nx_exchange_b0,bench_sustained_permille,776
+nx_exchange_b0,bench_window_end_ns,7573
+nx_exchange_b0,bench_window_start_ns,5795
+nx_exchange_b0,cell_area_um2,3737.03
+nx_exchange_b0,core_area_um2,160316
+nx_exchange_b0,die_area_um2,160324
+nx_exchange_b0,eco_cells_removed,0
+nx_exchange_b0,eco_cells_resized,0
+nx_exchange_b0,eco_disturbance,65
+nx_exchange_b0,excepted_endpoints,12
+nx_exchange_b0,exceptions,6
+nx_exchange_b0,hold_slack_ns,0.006205
+nx_exchange_b0,max_delays_ns,0.889
+nx_exchange_b0,period_ns,0.889
+nx_exchange_b0,power_mw,565.71
+nx_exchange_b0,setup_slack_ns,0.009988
+nx_exchange_b0,synth_cells,10459
+nx_exchange_b0,timed_endpoints,30070
+nx_exchange_b0,wire_length_um,372249
 nx_slice,bench_barrier_latency_cycles,8
 nx_slice,bench_record_latency_cycles,11
 nx_slice,bench_sustained_permille,778
