@@ -32,15 +32,49 @@ The rising edges at the clk and aclk ports must therefore lie within 5 ps of
 each other at every corner. The block's constraints add these 5 ps to the
 setup and hold uncertainty of every path between clk and aclk, which gives
 32 ps for setup and 13 ps for hold. The 27 ps and 8 ps that every path carries
-remain for jitter and the clock trees.
+remain for jitter and the clock trees. The same 5 ps bound holds in shift
+mode, where the tester drives both ports, because the capture cycle times the
+paths between clk and aclk as in function mode.
 
 Port budgets count from the mean arrival of the clock at the block's port
-registers, planned at up to 400 ps after the clock port at SS. The routed
-block of revision a0 has 632 ps at SS and 342 ps at FF, because the top's tree
-adds the slices' own insertion to its trunk to the outer slices. The Liberty
-views carry this insertion delay, and the chip's clock tree must allow for it.
-The budgets themselves are given in *Mooneye-NX net exchange*, section Port
-timing.
+registers, which are the registers on paths through the block's ports and,
+inside each slice, through the slice's pins. Their arrival after the clock
+ports is given below for revision a0 (run r12), from the flat clock report on
+the routed levels; revision b0 keeps the trees of a0. The chip's clock tree
+must allow for this insertion at each corner, and the Liberty views carry it
+as clock tree paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers on port paths (ps after the clock port)
+     - SS mean
+     - SS range
+     - FF mean
+     - FF range
+   * - clk, slice port registers
+     - 430.1
+     - 417.6 to 454.9
+     - 290.1
+     - 276.5 to 305.4
+   * - clk, top port registers
+     - 442.2
+     - 438.6 to 445.7
+     - 279.5
+     - 274.0 to 286.1
+   * - aclk, top port registers
+     - 448.6
+     - 447.5 to 449.8
+     - 263.9
+     - 263.0 to 265.2
+   * - clk, both levels
+     - 433.4
+     - 417.6 to 454.9
+     - 287.2
+     - 274.0 to 305.4
+
+The budgets are given in section Port budgets below and derived in
+*Mooneye-NX net exchange*, section Port timing.
 
 Resets
 ======
@@ -183,19 +217,35 @@ input delayed by its length, and inverted when the length is odd.
 
    * - Chain
      - Flops in revision a0
+     - Flops in revision b0
      - Output
-   * - [2s], [2s+1] of each slice
-     - 1,951 each
+   * - [2s] of each slice
+     - 1,951
+     - 1,951
+     - inverted
+   * - [2s+1] of each slice
+     - 1,951
+     - 1,961
      - inverted
    * - [16]
      - 1,166
+     - 1,166
      - not inverted
-   * - [17], [18]
-     - 1,167 each
+   * - [17]
+     - 1,167
+     - 1,167
+     - inverted
+   * - [18]
+     - 1,167
+     - 1,175
      - inverted
    * - [19]
      - 110
+     - 110
      - not inverted
+
+The flops that the ECOs of revision b0 add join the nearest chain of their
+clock, an even number to a chain, so no chain changes its polarity.
 
 Power
 =====
@@ -209,25 +259,140 @@ outside this limit. The macro power that the grid plan rests on is derived in
 Hand-off views
 ==============
 
-The views below are built for both levels, nx_slice and nx_exchange, in both
-revisions, a0 and b0. The Makefile builds them from a clean checkout, and
-their sign-off state is given in the run table.
+Each level, nx_slice and nx_exchange, is handed over in each revision as one
+folder of views, written by ``make handoff REV=a0`` or ``make handoff REV=b0``
+into ``build/handoff/REV/LEVEL/``. The target reads the routed databases that
+the flows have written and reruns no flow stage. It fails when a database of
+the revision is missing, when a view is older than the database it is written
+from, when a database changes while the views are written, and when any view
+is missing or empty. Each folder holds a generated ``MANIFEST`` with the size
+and SHA-1 of every view.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
+     - Content and use
    * - GDS
-     - layout, the top with its eight slices merged in
+     - ``LEVEL.gds``
+     - Routed layout for the chip's merge. The top's contains its eight
+       slices. The SRAM macros have no layout in the kit and stand as empty
+       cells of their LEF names.
    * - LEF
-     - abstract with pins, obstructions and supply straps
+     - ``LEVEL.lef``
+     - Abstract for the chip's placement and routing: outline, signal pins,
+       supply straps as pins, and a blockage over every layer the block uses.
+       The slice is 90.99 x 181.98 um with pins on M4 and M5 and blocks M1 to
+       M5. The top is 850.704 x 188.46 um with pins on M5, supply straps on M7,
+       and blocks M1 to M7.
    * - Liberty
-     - timing model at the SS and FF corners, an estimate because the SRAM
-       models are typical-only
-   * - netlist
-     - gate-level Verilog with the scan chains stitched
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model of the function mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C), with the clock insertion as minimum and
+       maximum clock tree paths. Each corner is written in a session of its
+       own, from the routed layout and its parasitics, with constraints
+       that set no driving cell, so that the chip's own drivers count once.
+       Paths through the SRAM macros rest on their typical-only models with
+       10% derates, so the views are estimates.
+   * - Netlist
+     - ``LEVEL.v``
+     - Routed gate-level Verilog with the scan chains stitched, without fill
+       and tap cells. The top instantiates the slice eight times (u_slice0 to
+       u_slice7) as a cell, whose netlist is the slice's own view.
    * - SPEF
-     - extracted parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics extracted from the routed layout. The kit has one set of
+       extraction rules, so the three files are equal. For flat timing the
+       slice's file annotates each of u_slice0 to u_slice7 by its instance
+       path.
    * - SDC
-     - constraints for the func and shift modes
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode as the block was timed, in ps and fF. Every
+       port budget is bound to a register clock pin of the routed tree by
+       -reference_pin, so the files need no script to be read.
+
+The Liberty views carry no arc on scan_en and test_mode, which are static in
+each mode and held by case analysis, and none on s_axil_bresp[0] and
+s_axil_rresp[0], which are tied low.
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the port registers. Each
+input is driven by BUFx4_ASAP7_75t_R and each output loaded with 5 fF, and
+every budget applies at every corner. In shift mode both clocks have a 10 ns
+period, and every port of the top has an external delay of at most 5,000 ps
+and at least 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nx_exchange ports, func mode
+     - Clock
+     - External delay, maximum and minimum (ps)
+   * - prod_valid, prod_data, prod_ready
+     - clk
+     - 480 and 0
+   * - clu_credit, clu_valid, clu_data
+     - clk
+     - 400 and 0
+   * - step_done, step_skipped
+     - clk
+     - 445 and 0
+   * - trace_in, trace_out
+     - clk
+     - 355 and 0
+   * - s_axil_*
+     - aclk
+     - 890 and 0
+   * - scan_en, test_mode, scan_in[0] to [18], scan_out[0] to [18]
+     - clk
+     - 445 and 0
+   * - scan_in[19], scan_out[19]
+     - aclk
+     - 445 and 0
+   * - rst_n, aresetn
+     - clk, aclk
+     - at most 889 ps from the port to the first synchronizer stage, no hold
+       check
+
+.. list-table::
+   :header-rows: 1
+
+   * - nx_slice ports, both modes
+     - Input, maximum and minimum (ps)
+     - Output, maximum and minimum (ps)
+   * - trace_in, trace_out and every port not named below
+     - 405 and 20
+     - 405 and 0
+   * - clu_credit, clu_valid, clu_data
+     - 450 and 20
+     - 450 and 0
+   * - rec_*, reg_*, bar_done, rst_n, scan_*
+     - 612 and 20
+     - 612 and 0
+
+Power
+-----
+
+Each level takes at most 1% of the 2% static drop limit per rail. In revision
+a0 the slice drops 0.58% of 0.7 V (4.04 mV) when fed at the top's 594 M6
+crossings a rail (run r12). The top's share is 0.87% of 0.63 V by the
+project's own analysis, which draws each slice's current at those crossings;
+the sign-off command reads 3.51% and 3.52% because it draws each slice's
+current at one row of nodes, and that item stands open. The block draws
+564 mW on the sustained workload, 552 mW of it in the eight slices (run r12).
+
+Revision state
+--------------
+
+Revision a0 and revision b0 of the slice are signed off (SIGNOFF PASS, runs
+r12 and r14). Both revisions of the top pass every check of the sign-off
+command but the static drop, which stands open for the reason given under
+Power above. Flat timing across both levels meets setup and hold at SS and FF
+in both modes, and the port registers lie within the 30 ps window at both
+corners; the mean insertion of 433 ps at SS misses the 400 ps planned, and the
+chip's tree must allow for the figures in section Clocks. The views of both
+revisions are built by ``make handoff``, and revision b0's differ from a0's
+only where the ECOs changed cells and wires.
