@@ -178,6 +178,50 @@ trees and the parasitics are extracted from the routed layout.
      - n/a
      - n/a
      - n/a
+   * - r13
+     - b06710f, 733ff6d
+     - both, a0 and b0
+     - make signoff, clean checkout, release bars
+     - as r12, r14
+     - 0
+     - as r12, r14
+     - 0
+     - 0
+     - as r12, r14
+     - as r12
+   * - r14
+     - 733ff6d
+     - slice b0
+     - whole sign-off
+     - 18.7
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 17,502
+     - 90.99 x 181.98
+   * - r14
+     - 733ff6d
+     - top b0
+     - whole sign-off
+     - 10.0
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 26,544
+     - 850.70 x 188.46
+   * - r14
+     - 733ff6d
+     - both b0
+     - flat timing
+     - 18.6
+     - 0
+     - 6.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
@@ -185,5 +229,6 @@ outline), r06 (whole sign-off run of the slice), r07 (routed top and its whole
 sign-off run), r08 (flat timing and clocks across the levels), r09 (make signoff from a
 clean checkout), r10 (the top's drop as the sign-off command draws it), r11
 (one clock arrival for the port registers, and insertion), r12 (closure runs of
-revision a0). ``runs/signoff.csv`` holds
+revision a0), r13 (release 1.0, make signoff from a clean checkout), r14
+(sign-off of revision b0). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.
