@@ -8,7 +8,7 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
-# the budgets' reference pins are resolved here, so the written file needs no helper to be read; its
+# the budgets' reference pins are resolved here, so the written file needs no further script to be read; its
 # numbers are in the kit's units, which it states for a reader with other libraries
 set written $::env(HANDOFF_OUT).written
 write_sdc $written
