@@ -60,7 +60,7 @@ Open items:
 ## Release 1.0
 
 Release 1.0 holds both revisions of both levels. Its design, flow, ECO and
-build files are those of commit 733ff6d; the later commits add run records,
+build files are those of commit 733ff6d; the later commits add run records, one reworded comment,
 the recorded figures of revision b0 and documents only. Run r13 rebuilt it
 from a clean checkout with `make signoff SIGNOFF_FLAGS=--release`, which
 applies the release bars to every sign-off run:
