@@ -592,6 +592,33 @@ order as any other grant does.
 Arbitration sets when beats appear but never changes the order of beats for
 one cluster.
 
+Dispatch order
+--------------
+
+A slice keeps the records of each local port in a bucket of its own, and its
+dispatcher hands the head records of the buckets to the fan-out lanes. A local
+port is held while it is the port of a lane's current or next record, and in
+the cycle after its bucket is read, while that record is on its way into a
+lane. A bucket is eligible when it holds a record and its port is not held, so
+one lane at a time serves a port. A lane is open when its next-record register
+is empty and no record arrives for it in that cycle.
+
+The interface leaves the choice among eligible buckets free. Revision a0 fixes
+it so that it can be checked. The dispatcher reads one bucket in each cycle
+in which a bucket is eligible and a lane is open, and none in any other cycle.
+It reads the first eligible local port at or after the port following the one
+read last, in rising port order with wrap-around. After a core reset the order
+starts at local port 0, and a cycle without a read leaves it unchanged. The
+lane is chosen in the cycle of the read. It is the lowest-numbered open lane
+that has no current record, or else the lowest-numbered open lane. The record
+reaches that lane in the cycle after the read. The lane starts it at once when
+it has no current record or when the last word of its current record is
+granted in that cycle, and otherwise keeps it in its next-record register.
+Revision b0 keeps this rule.
+
+The dispatch order sets when records start but never changes the order of
+records for one cluster.
+
 Requests that meet
 ==================
 

@@ -99,9 +99,10 @@ Units
      - dispatcher
      - Fills a lane's next-record register with the head record of a
        non-empty bucket whose cluster no lane holds, so one lane at a time
-       serves a cluster and per-cluster order is kept. The choice among such
-       buckets is free; only per-cluster order, the latencies and the
-       sustained rate are required.
+       serves a cluster and per-cluster order is kept. The interface leaves
+       the choice among such buckets free; only per-cluster order, the
+       latencies and the sustained rate are required. Revision a0 fixes the
+       choice as given in *Mooneye-NX interface*, section Dispatch order.
    * - slice
      - fan-out lane (LANES)
      - Holds the current and the next record. It requests the bank of its
@@ -970,7 +971,9 @@ credits, as the sign-off command takes twelve runs.
 A grant check outside the bench (``make grant-check``) binds a model of the
 bank arbitration rules of either revision into every bank arbiter and checks
 each grant in every run, because the sign-off bench may not reach inside the
-design. Mutants that no port can show are settled by equivalence proofs of the
+design. The same run binds a model of the dispatch order (*Mooneye-NX
+interface*, section Dispatch order) into every dispatcher and checks each
+bucket read and lane load. Mutants that no port can show are settled by equivalence proofs of the
 changed logic against the design (``make mutant-proofs``).
 
 The barrier and the credit rules of the links and the cluster ports are
