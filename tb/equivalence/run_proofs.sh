@@ -65,4 +65,36 @@ copy fill_kept nx_bucket_sorter nx_bucket_sorter_design slice/nx_bucket_sorter.s
 copy fill_kept nx_bucket_sorter nx_bucket_sorter_mutant slice/nx_bucket_sorter.sv \
   "$probe; s/^        fill\[c\] <= '0;\$/        fill[c] <= c == 6 ? fill[c] : '0;/" edit
 prove fill_kept fill FAIL
+
+# the copy must hold the edit named by a text it brings in, since the new name alone changes the file
+has() {
+  if ! grep -q -F "$3" $work/$1/$2.sv; then
+    echo "$1: $2 not made"
+    exit 1
+  fi
+}
+
+# scatter copies given a port for the bank whose OR is changed, any one of the five
+stage='s/^($/(\n  input  logic [2:0]                    stage,/'
+gathered="s/port_data\[p\] = port_data\[p\] | beat_data\[b\];/port_data[p] = (p == 4 \&\& b == int'(stage) ? port_data[p] \& ~(BEAT_WIDTH'(1) << 20) : port_data[p]) | beat_data[b];/"
+word="s/port_data\[p\] = port_data\[p\] | beat_data\[b\];/port_data[p] = port_data[p] | (p == 4 \&\& b == int'(stage) ? beat_data[b] \& ~(BEAT_WIDTH'(1) << 20) : beat_data[b]);/"
+
+# slice mutant 0: in the scatter, bit 20 of the word gathered for port 4 is cleared before one bank's OR
+copy scatter nx_scatter nx_scatter_mutant slice/nx_scatter.sv "$stage; $gathered" edit
+has scatter nx_scatter_mutant "port_data[p] & ~(BEAT_WIDTH'(1) << 20)"
+copy scatter nx_dispatcher nx_dispatcher slice/nx_dispatcher.sv ''
+prove scatter scatter PASS
+
+# bad input: a dispatcher that no longer counts the cluster on its way into a lane as held, so that
+# two lanes may walk one cluster and two banks carry a word for one port
+copy scatter_twice nx_scatter nx_scatter_mutant slice/nx_scatter.sv "$stage; $gathered" edit
+has scatter_twice nx_scatter_mutant "port_data[p] & ~(BEAT_WIDTH'(1) << 20)"
+copy scatter_twice nx_dispatcher nx_dispatcher slice/nx_dispatcher.sv "s/held = loading_cluster;/held = '0;/" edit
+prove scatter_twice scatter FAIL
+
+# bad input: bit 20 cleared in the bank's own word instead, which the port shows
+copy scatter_word nx_scatter nx_scatter_mutant slice/nx_scatter.sv "$stage; $word" edit
+has scatter_word nx_scatter_mutant "beat_data[b] & ~(BEAT_WIDTH'(1) << 20)"
+copy scatter_word nx_dispatcher nx_dispatcher slice/nx_dispatcher.sv ''
+prove scatter_word scatter FAIL
 echo "proofs ${2:-a0}: PASS"
