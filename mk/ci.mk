@@ -15,11 +15,12 @@ test-parts:
 test-function:
 	signoff run signoff/nx_exchange.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
 
-# the bank grant check of both revisions, each with its bad cases
+# the bank grant and dispatch checks of both revisions, each with its bad cases
 test-grants: b0-src
 	$(MAKE) grant-check grant-check-cases
 	$(MAKE) grant-check grant-check-cases GRANT_DESIGN=designs/nx_exchange_b0.json GRANT_ROOT=build/b0/src GRANT_NAME=b0 \
-	  GRANT_CASES="grant_b0_three_losses:test=priority+seed=1 grant_b0_tie_order:test=workload+seed=1"
+	  GRANT_CASES="grant_b0_three_losses:test=priority+seed=1 grant_b0_tie_order:test=workload+seed=1 \
+	  dispatch_advance_inverted:test=workload+seed=1"
 
 # revision b0's bench, mutants and coverage, on the patched sources
 test-b0-function: b0-src
