@@ -222,6 +222,28 @@ trees and the parasitics are extracted from the routed layout.
      - n/a
      - n/a
      - n/a
+   * - r15
+     - 0869841
+     - both, a0 and b0
+     - whole sign-off under command 1.6d, flat timing
+     - as r12, r14
+     - 0
+     - as r12, r14
+     - 0
+     - 0
+     - as r12, r14
+     - as r12
+   * - r16
+     - 0869841
+     - both, a0
+     - DRC, four further seeds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
 
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
@@ -230,5 +252,6 @@ sign-off run), r08 (flat timing and clocks across the levels), r09 (make signoff
 clean checkout), r10 (the top's drop as the sign-off command draws it), r11
 (one clock arrival for the port registers, and insertion), r12 (closure runs of
 revision a0), r13 (release 1.0, make signoff from a clean checkout), r14
-(sign-off of revision b0). ``runs/signoff.csv`` holds
+(sign-off of revision b0), r15 (both revisions under sign-off command 1.6d,
+and the last surviving mutants), r16 (DRC windows of four further seeds). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.

@@ -46,16 +46,17 @@ Both revisions of the slice are signed off: `signoff run` ends in **SIGNOFF PASS
 | equivalence | netlist equal to its RTL | routed slice and top against a0 RTL | ECO netlists against the b0 RTL, both programs | r12, r13, r14 |
 | cells | 23,000 a slice, 17,000 top (estimate) | 14,096 a slice, 10,724 top at synthesis; 17,289 and 26,479 placed | 14,296 a slice, 10,459 top at synthesis; 17,502 and 26,544 placed | r12, r13, r14 |
 
-Figures come from the whole sign-off runs r12 (a0, flow of commit 0976abe) and r14 (b0, ECO scripts of commit 733ff6d), and from the release run r13, where `make signoff` rebuilt everything from a clean checkout and repeated every a0 figure and every b0 figure within the record check's 2%. The run records in `runs/` give the reports behind them. LANES is 5, the accepted value nearest the cell estimate (run r01), so the design holds 72 SRAM macros rather than the 64 of the plan's LANES 4.
+Figures come from the whole sign-off runs r12 (a0, flow of commit 0976abe) and r14 (b0, ECO scripts of commit 733ff6d), and from the release run r13, where `make signoff` rebuilt everything from a clean checkout and repeated every a0 figure and every b0 figure within the record check's 2%. Run r15 rebuilt both revisions from the files of commit 0869841 (design and flow as in 733ff6d) under sign-off command 1.6d and ran each level's sign-off whole: the same verdicts, every record check within 2%, and the same flat timing and clock figures. The run records in `runs/` give the reports behind them. LANES is 5, the accepted value nearest the cell estimate (run r01), so the design holds 72 SRAM macros rather than the 64 of the plan's LANES 4.
 
 Open items:
 
-- The sign-off command's static drop at the top (3.51% and 3.52% in a0, 3.52% and 3.53% in b0) stands in `signoff/pending` with a reason that starts with 'tool:'; the evidence is in run r10.
+- The sign-off command's static drop at the top (3.51% and 3.52% in a0, 3.52% and 3.53% in b0) stands in `signoff/pending` with a reason that starts with 'tool:'; the evidence is in run r10, and sign-off command 1.6d reads the same figures (run r15).
 - The mean clock insertion at the port registers is 433.4 ps at SS (a0, 433.7 in b0) against the 400 ps planned (`signoff/pending`, row clock_insertion). Three designed changes took it from 613 ps (run r11); the slices' trunk and their own trees set it.
 - The port-register window is 21.5 ps at SS and 18.2 ps at FF, inside the 30 ps bound but above the 15 ps aim.
 - The DRC deck runs on a sample of windows. Five draws covered 98 of the slice's 190 windows; the top's further draws were not run, as they need some 40 core-hours. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
-- Mutants that the sign-off draw keeps: the bank arbiter's tie order and pointer reset (slice #9, b0 slice #8 and top #6, killed by the grant check, which the sign-off bench may not bind), the dispatcher's cluster choice (top #95: the specification leaves the choice free, and the mutant changes beat timing only within it), a bucket fill count and the register file's armed flag kept through the core reset (top #99 and #105, proved equal to the design at the ports by `make mutant-proofs`), and the scatter's OR input (slice #0, not proved).
 - ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 14.1 ps left in b0 (113.0 ps in a0). ECO 2 leaves 35.3 ps on the top's register read path.
+
+The mutants that the sign-off draws keep (two in the a0 slice, one in the b0 slice, four at the top) are each killed or proved by a check of the project's own, which the command's bench cannot bind and the command does not read: the bank arbiter's tie order and pointer reset (slice #9, b0 slice #8 and top #6) and the dispatcher's cluster choice (top #95, against the dispatch order that the interface document now fixes), killed by the grant and dispatch checks of `make grant-check`; a bucket fill count and the register file's armed flag kept through the core reset (top #99 and #105) and the scatter's gathered word (slice #0, with scan_en low), proved equal to the design at the ports by `make mutant-proofs` (run r15).
 
 ## Release 1.0
 
@@ -81,7 +82,7 @@ check of both tops passes. The hand-off views of both revisions are built by
 
 `make test` runs the checks of every landing: the sign-off command on the
 lock, the design file, the testbench, its mutants and its coverage, for both
-revisions; the bank grant check of both revisions with its bad cases; a
+revisions; the bank grant and dispatch checks of both revisions with their bad cases; a
 four-state run of both levels in which no control output may be unknown after
 reset; the slice flow through placement, its equivalence proof against the
 RTL, its floorplan checks and the scan shift simulation with its bad chains;
