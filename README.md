@@ -41,7 +41,7 @@ Both revisions of the slice are signed off: `signoff run` ends in **SIGNOFF PASS
 | SLVT share | at most 32% of cells | 2.31% slice, 0.69% top (clock trees only) | as a0 | r12 |
 | static IR drop, slice share | 1% | 0.58% of 0.7 V, fed at the top's crossings | 0.58% of 0.7 V | r12, r13, r14 |
 | static IR drop, top share | 1% | 0.87% of 0.63 V own analysis; **3.51% and 3.52%** in the command | **3.52% and 3.53%** in the command, as a0 | r12, r13, r14 |
-| DRC, LVS, routing | clean | clean at both levels; DRC windows drawn in five seeds: 98 of 190 slice windows; the top's one draw, 327 of 1,634 | clean at both levels | r12, r13, r14 |
+| DRC, LVS, routing | clean | clean at both levels; DRC windows of the whole run and further seeds: 112 of 190 slice windows (nine draws), 888 of 1,634 top windows (five draws), no judged marker | clean at both levels (one draw each) | r12, r13, r14, r16 |
 | scan chains | every flop in a chain | 2 x 1,951 a slice; 1,166, 1,167, 1,167 (clk) and 110 (aclk) at the top; shift simulation passes | 1,951 and 1,961 a slice; 1,166, 1,167, 1,175 and 110 at the top; shift simulation passes | r12, r13, r14 |
 | equivalence | netlist equal to its RTL | routed slice and top against a0 RTL | ECO netlists against the b0 RTL, both programs | r12, r13, r14 |
 | cells | 23,000 a slice, 17,000 top (estimate) | 14,096 a slice, 10,724 top at synthesis; 17,289 and 26,479 placed | 14,296 a slice, 10,459 top at synthesis; 17,502 and 26,544 placed | r12, r13, r14 |
@@ -53,7 +53,7 @@ Open items:
 - The sign-off command's static drop at the top (3.51% and 3.52% in a0, 3.52% and 3.53% in b0) stands in `signoff/pending` with a reason that starts with 'tool:'; the evidence is in run r10, and sign-off command 1.6d reads the same figures (run r15).
 - The mean clock insertion at the port registers is 433.4 ps at SS (a0, 433.7 in b0) against the 400 ps planned (`signoff/pending`, row clock_insertion). Three designed changes took it from 613 ps (run r11); the slices' trunk and their own trees set it.
 - The port-register window is 21.5 ps at SS and 18.2 ps at FF, inside the 30 ps bound but above the 15 ps aim.
-- The DRC deck runs on a sample of windows. Five draws covered 98 of the slice's 190 windows; the top's further draws were not run, as they need some 40 core-hours. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
+- The DRC deck runs on a sample of windows. On a0, the whole run and further seeds (`--only drc --seed N`, counted by `scripts/drc_union.py`) covered 112 of the slice's 190 windows in nine draws and 888 of the top's 1,634 in five, all clean (run r16); the other windows have not been checked by the deck, and the b0 levels only in their whole runs' draws. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
 - ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 14.1 ps left in b0 (113.0 ps in a0). ECO 2 leaves 35.3 ps on the top's register read path.
 
 The mutants that the sign-off draws keep (two in the a0 slice, one in the b0 slice, four at the top) are each killed or proved by a check of the project's own, which the command's bench cannot bind and the command does not read: the bank arbiter's tie order and pointer reset (slice #9, b0 slice #8 and top #6) and the dispatcher's cluster choice (top #95, against the dispatch order that the interface document now fixes), killed by the grant and dispatch checks of `make grant-check`; a bucket fill count and the register file's armed flag kept through the core reset (top #99 and #105) and the scatter's gathered word (slice #0, with scan_en low), proved equal to the design at the ports by `make mutant-proofs` (run r15).
