@@ -351,7 +351,8 @@ Top registers
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x4E58, [15:8] 8 (slices), [7:4] 0, [3:0] LANES
+     - [31:16] 0x4E58, [15:8] 8 (slices), [7:4] metal revision: 0 in
+       revisions a0 and b0, 1 in revision b1, [3:0] LANES
    * - 0x004
      - STATUS
      - RO
@@ -366,7 +367,8 @@ Top registers
      - SPARE
      - RO
      - revision a0 reads 0. Revision b0 holds the skipped-step count in
-       [7:0] and reads 0 in [31:8].
+       [7:0] and reads 0 in [31:8]. Revision b1 adds the saturation flag in
+       [8] and reads 0 in [31:9].
    * - 0x010 to 0x0FC
      - reserved
      - RO
@@ -386,6 +388,16 @@ count increments with each pulse of step_skipped and saturates at 255. A read
 of SPARE returns the count and clears it in the cycle in which the core serves
 the read. A write to SPARE leaves the count as it is. A core reset clears the
 count, and an AXI4-Lite reset alone keeps it.
+
+Revision b1 changes two registers and nothing else. The ID register reads
+0x4E58_0815: [7:4] holds the metal revision, 1. SPARE[8] is a sticky
+saturation flag. A step_skipped pulse that finds the count at 255 sets it, and
+the count stays at 255. A read of SPARE that the core serves returns the flag
+beside the count, from the same cycle, and clears both. In the cycle of such a
+read a step_skipped pulse does not set the flag, even with the count at 255,
+and counts into the cleared count as in revision b0, which then becomes one. A
+core reset clears the flag, and an AXI4-Lite reset alone keeps it. A write to
+SPARE leaves the flag as it is.
 
 Slice registers
 ---------------
@@ -671,6 +683,18 @@ Requests that meet
    * - Revision b0, aresetn after the core has served a read of SPARE and
        before the response is taken
      - The count stays cleared, and the data is lost.
+   * - Revision b1, a step_skipped pulse with the count at 255
+     - The flag is set, and the count stays at 255.
+   * - Revision b1, a read of SPARE served in the cycle of a step_skipped
+       pulse with the count at 255
+     - The read returns the count 255 and the flag as it was before that
+       cycle. The flag is cleared, and the count becomes one.
+   * - Revision b1, a step_skipped pulse with the count at 255 in the cycle
+       after a served read of SPARE
+     - The count was cleared by the read, so the pulse counts it to one and
+       the flag stays clear.
+   * - Revision b1, aresetn alone with the flag set
+     - The flag and the count stay as they are.
 
 Resets
 ======
