@@ -909,6 +909,56 @@ same limits, a table of the frozen a0 figures and the disturbance limits.
 Both changes are specified in *Mooneye-NX interface*, sections Bank
 arbitration and Top registers.
 
+Revision b0 is a full-layer stepping, since its ECOs add flops, so it also
+carries the spare cells that later metal-only changes use. The ECO script of
+each level places them after the functional ECO and before its routing, in free
+sites: the fill is taken out before the change and put back after it, and
+legalization moves the new cells alone. Each group of spares starts at the
+mean place of the registers of the units that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups and their place
+     - Cells in each group
+   * - slice
+     - arbiter (bank arbiters), dispatcher, registers (slice registers)
+     - two NAND2x1, two NOR2x1, INVx1, AOI21x1, OAI21x1, AO22x1, BUFx2,
+       two SDFHx1, and one TIELOx1: 12 cells
+   * - top
+     - registers_a (the register block's read data), registers_b (its
+       access sequence and the skipped-step count), barrier, allocator, all
+       on the spine
+     - three NAND2x1, three NOR2x1, two INVx1, two AOI21x1, OAI21x1,
+       AOI22x1, OAI22x1, AO22x1, BUFx2, XOR2x1, two SDFHx1, and two
+       TIELOx1: 20 cells
+
+The slice thus carries 33 spares, six of them flops, and three ties, and the
+top 72 spares, eight of them flops, and eight ties. The kit has no multiplexer
+cell, so the AO22 with an inverter stands for one. Every spare input is tied
+low by its group's tie cells, each of which drives at most 24 inputs, and every
+output is left open but a flop's, which carries the scan chain. Each spare flop
+takes its clock from the nearest ungated leaf net of the tree that has room
+below the largest leaf's load, with no clock buffer added, and joins the
+nearest scan chain of its clock as the ECO flops do. Spares are named
+spare_GROUP_KIND_N (for example spare_registers_b_flop_0), so that the netlist
+and *Mooneye-NX integration notes* list them, and are marked dont_touch, so that
+no repair or sweep of a later change removes or resizes them. The spares count
+with the functional ECO against the disturbance limits of 400 cells added or
+moved in the slice and 200 at the top.
+
+Revision b1 is a metal-only change of the b0 top, made with these spares. It
+adds the saturation flag in SPARE[8] and the metal revision in ID[7:4], both
+specified in *Mooneye-NX interface*, section Top registers. Its slices are the
+b0 slices. Its script rewires spare cells and the inputs of existing cells
+only: no cell is added, removed, moved or resized, fill stays in place, and
+only the nets whose pins change are routed again. A timing miss that only a
+base-layer cell could mend is not repaired but recorded with the path and the
+spare mix that would have served. b1 is signed off with the same limits, with
+the base layers, ports, pins, pin order, outline and clock tree of the b0 top
+frozen, and with no cell added or moved.
+
 Verification
 ============
 

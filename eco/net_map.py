@@ -9,6 +9,7 @@ pattern. The equivalence proof of the ECO netlist, not this match, is the check.
 """
 
 import argparse
+import fnmatch
 import gzip
 import json
 import random
@@ -165,8 +166,14 @@ def parse_netlist(path, top):
     return instances, assigns, port_bits
 
 
+# netlist registers that hold an RTL register under another name, as a spare flop that a metal-only change
+# takes into use
+RENAMED = {}
+
+
 def register_name(instance):
-    return REGISTER_SUFFIX.sub("", instance)
+    name = REGISTER_SUFFIX.sub("", instance)
+    return RENAMED.get(name, name)
 
 
 class Leaves:
@@ -398,24 +405,33 @@ def unpaired(netlist, rtl_files, args, cells, leaves, workdir):
     nets, registers = simulate_netlist(netlist, args.top, cells, leaves)
     _, _, ports = parse_netlist(netlist, args.top)
     differ = {name for name, d in registers.items() if name in rtl_next and nets.get(d) != rtl_next[name]}
-    differ |= {name for name in registers if name not in rtl_next}
+    spares = {name for name in registers if name not in rtl_next
+              and any(fnmatch.fnmatchcase(name, pattern) for pattern in getattr(args, "spare", []))}
+    # a spare flop is no register of the RTL: it must load a constant low, from its tie, in every sample
+    differ |= {f"{name} (spare, next state not tied low)" for name in spares if nets.get(registers[name]) != 0}
+    differ |= {name for name in registers if name not in rtl_next and name not in spares}
     for name, (direction, bits) in ports.items():
         if direction == "output":
             differ |= {bit for bit in bits if bit in signals and nets.get(bit) != signals[bit]}
-    return differ, len(registers)
+    return differ, len(registers), len(spares)
 
 
 def check(args):
     """The edited netlist must follow the new RTL wherever the old netlist follows the old RTL."""
+    for pair in args.rename:
+        netlist_name, _, rtl_name = pair.partition("=")
+        if not rtl_name:
+            sys.exit(f"net_map: --rename takes NETLIST=RTL, not {pair}")
+        RENAMED[netlist_name] = rtl_name
     cells = liberty_functions(args.lib)
     leaves = Leaves(args.seed)
     with tempfile.TemporaryDirectory() as workdir:
-        before, _ = unpaired(args.baseline, args.baseline_rtl, args, cells, leaves, workdir)
+        before, _, _ = unpaired(args.baseline, args.baseline_rtl, args, cells, leaves, workdir)
     with tempfile.TemporaryDirectory() as workdir:
-        after, count = unpaired(args.netlist, args.rtl, args, cells, leaves, workdir)
+        after, count, spares = unpaired(args.netlist, args.rtl, args, cells, leaves, workdir)
     new = sorted(after - before)
-    print(f"{args.netlist}: {count} registers, {len(after)} registers or outputs off the RTL, "
-          f"{len(before)} in the old netlist against the old RTL")
+    print(f"{args.netlist}: {count} registers ({spares} spare flops tied low), {len(after)} registers or outputs "
+          f"off the RTL, {len(before)} in the old netlist against the old RTL")
     for name in new[:args.show]:
         print(f"  differs: {name}")
     if new:
@@ -434,6 +450,8 @@ def main():
         parser.add_argument("--lib", nargs="+", required=True)
         parser.add_argument("--box", nargs="*", default=[])
         parser.add_argument("--clock-gate", nargs="*", default=["ICGx1_ASAP7_75t_R"])
+        parser.add_argument("--spare", nargs="*", default=[], help="names of spare flops, which must load a tied low")
+        parser.add_argument("--rename", nargs="*", default=[], help="NETLIST=RTL: a register held under another name")
         parser.add_argument("--seed", type=int, default=2)
         parser.add_argument("--show", type=int, default=20)
         check(parser.parse_args())

@@ -346,7 +346,7 @@ proc stitch_scan {flops ports} {
     [$flop findITerm SI] connect $previous
     [$next findITerm SI] connect [[$flop findITerm QN] getNet]
     [$flop findITerm SE] connect [[$next findITerm SE] getNet]
-    lappend touched_nets [$previous getName] [[[$next findITerm SE] getNet] getName]
+    lappend touched_nets [$previous getName] [[[$next findITerm SE] getNet] getName] [[[$flop findITerm QN] getNet] getName]
     puts "[$flop getName]: scan chain $port, ahead of [$next getName]"
   }
   set counts [dict create]
@@ -819,3 +819,91 @@ proc a0_value {net name} {
 }
 set a0_copies 0
 set moved_pins {}
+
+# spare cells for later metal-only changes: each group sits at the mean place of the registers of the units
+# that it serves, its cells named spare_GROUP_KIND_N, inputs tied low by the group's own tie cells (a tie
+# drives at most tie_loads inputs) and outputs left open but a flop's, which carries the scan chain; the
+# flops get a clock and a scan place from the
+# callers, and hold_spares then marks every spare dont_touch. Returns the group's cells, ties included.
+proc spare_group {group patterns kinds {tie_loads 12}} {
+  global eco_block spare_flops spare_cells
+  set xs {}
+  set ys {}
+  foreach inst [$eco_block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [center $inst] x y
+        lappend xs $x
+        lappend ys $y
+        break
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "spare group $group: no register matches $patterns"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set cells {}
+  set inputs {}
+  set count [dict create]
+  foreach {kind cell number} $kinds {
+    for {set index 0} {$index < $number} {incr index} {
+      set name spare_${group}_${kind}_$index
+      set inst [odb::dbInst_create $eco_block [master $cell] $name]
+      if {$inst eq "NULL"} {
+        error "cell $name is there already"
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        # a flop's clock, scan input and scan enable are joined by the clock and scan steps
+        if {[string match SDF* $cell] && $pin in {CLK SI SE}} continue
+        lappend inputs $iterm
+      }
+      lappend cells $inst
+      if {[string match SDF* $cell]} {
+        # a flop's output carries the scan chain on
+        [$inst findITerm QN] connect [odb::dbNet_create $eco_block ${name}_qn]
+        lappend spare_flops $inst
+      }
+    }
+  }
+  set ties [expr {([llength $inputs] + $tie_loads - 1) / $tie_loads}]
+  for {set tie 0} {$tie < $ties} {incr tie} {
+    set inst [odb::dbInst_create $eco_block [master TIELOx1_ASAP7_75t_R] spare_${group}_tie_$tie]
+    set net [odb::dbNet_create $eco_block spare_${group}_tie_${tie}_low]
+    [$inst findITerm L] connect $net
+    foreach iterm [lrange $inputs [expr {$tie * $tie_loads}] [expr {($tie + 1) * $tie_loads - 1}]] {
+      $iterm connect $net
+    }
+    lappend cells $inst
+  }
+  # the cells start in rows of eight around the group's place; legalization then takes the nearest free sites
+  set index 0
+  set columns 8
+  set pitch 1080
+  set row 270
+  foreach inst $cells {
+    set column [expr {$index % $columns}]
+    set line [expr {$index / $columns}]
+    $inst setLocation [expr {$x + ($column - $columns / 2) * $pitch}] [expr {$y + $line * $row}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  lappend spare_cells {*}$cells
+  puts [format "spare group %s: %d cells (%d ties) at %.2f %.2f um, by %d registers of %s" $group [llength $cells] $ties \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $xs] $patterns]
+  return $cells
+}
+set spare_flops {}
+set spare_cells {}
+
+# spares and their ties are kept from repair and sweeping once they are wired
+proc hold_spares {} {
+  foreach inst $::spare_cells {
+    $inst setDoNotTouch 1
+  }
+  puts "spare cells held: [llength $::spare_cells], [llength $::spare_flops] of them flops"
+}

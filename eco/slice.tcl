@@ -147,10 +147,23 @@ puts "logic left without loads: [sweep_dead_logic] cells"
 place_near_loads $eco_cells
 join_clock_leaves $new_flops clk
 stitch_scan $new_flops {scan_in[0] scan_in[1]}
+
+# spare cells for later metal-only changes, by the bank arbiters, the dispatcher and the slice registers: two
+# NAND2, two NOR2, an inverter, an AOI21, an OAI21, an AO22 (the kit has no multiplexer cell, and an AO22 with
+# the inverter makes one), a buffer and two scan flops in each group, which take the nearest ungated clock leaf
+# and scan chain as the ECO's flops do
+set slice_spares {nand2 NAND2x1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 2 inv INVx1_ASAP7_75t_R 1 aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1 mux AO22x1_ASAP7_75t_R 1 buf BUFx2_ASAP7_75t_R 1 flop SDFHx1_ASAP7_75t_R 2}
+spare_group arbiter {u_bank_arbiter.*} $slice_spares 24
+spare_group dispatcher {u_dispatcher.*} $slice_spares 24
+spare_group registers {u_registers.*} $slice_spares 24
+join_clock_leaves $spare_flops clk
+stitch_scan $spare_flops {scan_in[0] scan_in[1]}
+hold_spares
 global_connect
 
 # legalization moves the new cells alone
-set saved [lock_others $eco_cells]
+set saved [lock_others [concat $eco_cells $spare_cells]]
 detailed_placement
 unlock $saved
 clear_touched_wires

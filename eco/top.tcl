@@ -102,10 +102,27 @@ puts "logic left without loads: [sweep_dead_logic] cells"
 place_near_loads $eco_cells
 join_clock_leaves $new_flops clk
 stitch_scan $new_flops {scan_in[16] scan_in[17] scan_in[18]}
+
+# spare cells for later metal-only changes along the spine: two groups by the register block (its read data,
+# and its access sequence with the skipped-step count), one by the barrier and one by the allocator. Each has three NAND2, three NOR2, two inverters, two AOI21, an OAI21, an
+# AOI22, an OAI22, an AO22 (the kit has no multiplexer cell, and an AO22 with an inverter makes one), a
+# buffer, an XOR2 and two scan flops, which take the nearest ungated clk leaf and scan chain as the ECO's
+# flops do
+set top_spares {nand2 NAND2x1_ASAP7_75t_R 3 nor2 NOR2x1_ASAP7_75t_R 3 inv INVx1_ASAP7_75t_R 2 aoi21 AOI21x1_ASAP7_75t_R 2
+  oai21 OAI21x1_ASAP7_75t_R 1 aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 mux AO22x1_ASAP7_75t_R 1
+  buf BUFx2_ASAP7_75t_R 1 xor2 XOR2x1_ASAP7_75t_R 1 flop SDFHx1_ASAP7_75t_R 2}
+spare_group registers_a {u_registers.response_data*} $top_spares 24
+spare_group registers_b {u_registers.armed* u_registers.core_busy* u_registers.acknowledge* u_registers.reg_valid*
+  u_registers.skipped_count*} $top_spares 24
+spare_group barrier {u_barrier.*} $top_spares 24
+spare_group allocator {u_allocator.*} $top_spares 24
+join_clock_leaves $spare_flops clk
+stitch_scan $spare_flops {scan_in[16] scan_in[17] scan_in[18]}
+hold_spares
 global_connect
 
 # legalization moves the new cells alone
-set saved [lock_others $eco_cells]
+set saved [lock_others [concat $eco_cells $spare_cells]]
 detailed_placement
 unlock $saved
 clear_touched_wires

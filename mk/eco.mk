@@ -61,10 +61,10 @@ $(ECO_SLICE_DIR)/final.def: $(ECO_SLICE_INPUTS) $(ECO_SLICE_DIR)/eco/a0.sha $(EC
 	  ECO_BOXES="$(SLICE_MACROS)" \
 	  $(call LAYOUT_ECO,eco/slice.tcl,placement power_grid routed clocked timed,$(ECO_SLICE_DIR)/eco/eco.log) \
 	  > /dev/null || { tail -30 $(ECO_SLICE_DIR)/eco/eco.log; rm -f $@; exit 1; }
-	grep "^a0:\|^b0:\|^ECO figures\|^router violations\|^wiring faults\|scan chain scan_in" $(ECO_SLICE_DIR)/eco/eco.log
+	grep "^a0:\|^b0:\|^ECO figures\|^router violations\|^wiring faults\|scan chain scan_in\|^spare" $(ECO_SLICE_DIR)/eco/eco.log
 	python3 eco/net_map.py check --top nx_slice --netlist $(ECO_SLICE_DIR)/final.v --lib $(SLICE_LIBS_SS) \
 	  --rtl $(call eco_slice_rtl,$(ECO_B0_SRC)/rtl) $(call eco_macro_models,$(ECO_B0_SRC)/rtl) --baseline $(ECO_SLICE_A0)/final.v \
-	  --baseline-rtl $(call eco_slice_rtl,rtl) $(call eco_macro_models,rtl) --box $(SLICE_MACROS) \
+	  --baseline-rtl $(call eco_slice_rtl,rtl) $(call eco_macro_models,rtl) --box $(SLICE_MACROS) --spare 'spare_*' \
 	  || { rm -f $@; exit 1; }
 
 $(ECO_SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/final.v $(ECO_SLICE_DIR)/final_slow.spef $(ECO_SLICE_DIR)/final_typical.spef \
@@ -103,10 +103,10 @@ $(ECO_TOP_DIR)/final.def: $(ECO_TOP_INPUTS) $(ECO_TOP_DIR)/eco/a0.sha $(ECO_TOP_
 	  ECO_SYNTH=$(ECO_TOP_SYNTH) ECO_NET_LIBS="$(TOP_KIT_LIBS)" ECO_A0_RTL="$(call eco_top_full_rtl,rtl)" ECO_BOXES=nx_slice \
 	  $(call LAYOUT_ECO_TOP,eco/top.tcl,placement power_grid routed,$(ECO_TOP_DIR)/eco/eco.log) \
 	  > /dev/null || { tail -30 $(ECO_TOP_DIR)/eco/eco.log; rm -f $@; exit 1; }
-	grep "^a0:\|^b0:\|^ECO figures\|^router violations\|^wiring faults\|scan chain scan_in" $(ECO_TOP_DIR)/eco/eco.log
+	grep "^a0:\|^b0:\|^ECO figures\|^router violations\|^wiring faults\|scan chain scan_in\|^spare" $(ECO_TOP_DIR)/eco/eco.log
 	python3 eco/net_map.py check --top nx_exchange --netlist $(ECO_TOP_DIR)/final.v --lib $(TOP_KIT_LIBS) \
 	  --rtl $(call eco_top_full_rtl,$(ECO_B0_SRC)/rtl) --baseline $(ECO_TOP_A0)/final.v --baseline-rtl $(call eco_top_full_rtl,rtl) \
-	  --box nx_slice || { rm -f $@; exit 1; }
+	  --box nx_slice --spare 'spare_*' || { rm -f $@; exit 1; }
 
 $(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final_slow.spef $(ECO_TOP_DIR)/final_typical.spef \
   $(ECO_TOP_DIR)/final_fast.spef: $(ECO_TOP_DIR)/final.def ;

@@ -17,12 +17,12 @@ def = "$b0/final.def"
 gds = "$b0/final.gds"
 
 # the ECO works on the routed a0 top: its pins, outline and clock tree stay, and the skipped-step count's new
-# flops join existing leaves of the tree
+# flops and the spare flops join existing leaves of the tree
 [frozen]
 start = "$a0/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_registers.skipped_count*"]
-reason = "the skipped-step count of ECO 2 adds eight flops, each on an existing ungated clock leaf near its place"
+except = ["u_registers.skipped_count*", "spare_*"]
+reason = "the skipped-step count of ECO 2 adds eight flops, and the spare cells eight spare flops, each on an existing ungated clock leaf near its place"
 
 [[mode]]
 name = "func"

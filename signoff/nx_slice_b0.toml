@@ -12,12 +12,12 @@ def = "$b0/final.def"
 gds = "$b0/final.gds"
 
 # the ECO works on the routed a0 slice: its pins, outline and clock tree stay, and the loss history's new
-# flops join existing leaves of the tree
+# flops and the spare flops join existing leaves of the tree
 [frozen]
 start = "$a0/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_bank_arbiter.lost_once*", "u_bank_arbiter.lost_twice*"]
-reason = "the loss history of ECO 1 adds ten flops, each on an existing ungated clock leaf near its place"
+except = ["u_bank_arbiter.lost_once*", "u_bank_arbiter.lost_twice*", "spare_*"]
+reason = "the loss history of ECO 1 adds ten flops, and the spare cells six spare flops, each on an existing ungated clock leaf near its place"
 
 [[mode]]
 name = "func"
