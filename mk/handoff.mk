@@ -2,20 +2,25 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# routed databases of each revision, and the slice views that its flow writes beside them
-handoff_source_a0 := $(BUILD)
-handoff_source_b0 := $(BUILD)/b0
-HANDOFF_SOURCE ?= $(handoff_source_$(REV))
-HANDOFF_SLICE_VIEWS ?= $(HANDOFF_SOURCE)/nx_slice/views
+# routed databases of each level and revision, and the slice views that its flow writes beside them;
+# revision b1 changes the top alone, in metal, so its slices are the b0 slices
+handoff_slice_a0 := $(BUILD)/nx_slice
+handoff_slice_b0 := $(BUILD)/b0/nx_slice
+handoff_slice_b1 := $(BUILD)/b0/nx_slice
+handoff_top_a0 := $(BUILD)/nx_exchange
+handoff_top_b0 := $(BUILD)/b0/nx_exchange
+handoff_top_b1 := $(BUILD)/b1/nx_exchange
+handoff_slice := $(handoff_slice_$(REV))
+handoff_top := $(handoff_top_$(REV))
+HANDOFF_SLICE_VIEWS ?= $(handoff_slice)/views
 
 # where each revision's databases come from, named when they are missing
 handoff_writer_a0 := make slice-gds slice-views top-gds
 handoff_writer_b0 := make b0-slice b0-top
+handoff_writer_b1 := make b0-slice b0-top b1-top
 
 handoff_out := $(HANDOFF_DIR)/$(REV)
 handoff_work := $(HANDOFF_DIR)/work/$(REV)
-handoff_slice := $(HANDOFF_SOURCE)/nx_slice
-handoff_top := $(HANDOFF_SOURCE)/nx_exchange
 
 handoff_inputs := $(handoff_slice)/final.v $(foreach level,$(handoff_slice) $(handoff_top),$(addprefix $(level)/,final.odb \
   final.gds $(foreach corner,$(HANDOFF_CORNERS),final_$(corner).spef))) \
@@ -48,7 +53,7 @@ handoff: $(handoff_out)/nx_slice/MANIFEST $(handoff_out)/nx_exchange/MANIFEST
 # the hand-off packs what the flows have written and never reruns a flow stage, so its inputs are no
 # prerequisites; a stamp of their names, sizes and dates stands in for them
 $(handoff_work)/inputs.sha: FORCE
-	@case "$(REV)" in a0|b0) ;; *) echo "handoff: REV must be a0 or b0, not '$(REV)'"; exit 1;; esac
+	@case "$(REV)" in a0|b0|b1) ;; *) echo "handoff: REV must be a0, b0 or b1, not '$(REV)'"; exit 1;; esac
 	@missing=0; for file in $(handoff_inputs); do \
 	  test -s $$file || { echo "handoff: $(REV) has no $$file"; missing=1; }; \
 	done; \
