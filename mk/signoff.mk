@@ -1,14 +1,15 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 
-# both revisions of every level from the RTL to GDS, the sign-off command on each, then the own checks and the
-# hand-off views; a failing step is recorded and the rest still run, and the target fails at the end
-.PHONY: signoff signoff-slice signoff-top signoff-own signoff-b0-slice signoff-b0-top signoff-b0-own signoff-handoff \
-  signoff-summary
+# the three revisions of every level from the RTL to GDS, the sign-off command on each, then the own checks and
+# the hand-off views; a failing step is recorded and the rest still run, and the target fails at the end
+.PHONY: signoff signoff-slice signoff-top signoff-own signoff-b0-slice signoff-b0-top signoff-b0-own signoff-b1-top \
+  signoff-b1-own signoff-handoff signoff-summary
 
 SIGNOFF_STEPS := slice_build slice_signoff top_build top_signoff targets ir-top ir-check flat-timing flat-clocks \
   scan-shift b0_slice_build b0_slice_signoff b0_top_build b0_top_signoff b0_flat-timing b0_flat-clocks b0_scan-shift \
-  b0_eq handoff_a0 handoff_b0
+  b0_eq b0_macros-grid b1_top_build b1_top_signoff b1_flat-timing b1_flat-clocks b1_scan-shift b1_eq b1_macros-grid \
+  handoff_a0 handoff_b0 handoff_b1
 
 # a step's make target or command, its log and its status file
 signoff_step = { $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1)
@@ -18,11 +19,11 @@ signoff: signoff-summary
 signoff-slice:
 	mkdir -p $(SIGNOFF_STATUS)
 	$(call signoff_step,slice_build,$(MAKE) slice-gds slice-views slice-routed-picture)
-	$(call signoff_step,slice_signoff,signoff run signoff/nx_slice.toml $(SIGNOFF_FLAGS)); tail -3 $(SIGNOFF_STATUS)/slice_signoff.log
+	$(call signoff_step,slice_signoff,signoff run signoff/nx_slice.toml --out $(SIGNOFF_DIR)/nx_slice $(SIGNOFF_FLAGS)); tail -3 $(SIGNOFF_STATUS)/slice_signoff.log
 
 signoff-top: signoff-slice
 	$(call signoff_step,top_build,$(MAKE) top-gds top-routed-picture)
-	$(call signoff_step,top_signoff,signoff run signoff/nx_exchange.toml $(SIGNOFF_FLAGS)); tail -3 $(SIGNOFF_STATUS)/top_signoff.log
+	$(call signoff_step,top_signoff,signoff run signoff/nx_exchange.toml --out $(SIGNOFF_DIR)/nx_exchange $(SIGNOFF_FLAGS)); tail -3 $(SIGNOFF_STATUS)/top_signoff.log
 
 # own checks of what the command does not measure, on the runs above
 signoff-own: signoff-top
@@ -40,11 +41,11 @@ SIGNOFF_FLAGS ?=
 B0_RECORD ?=
 signoff-b0-slice: signoff-own
 	$(call signoff_step,b0_slice_build,$(MAKE) b0-slice)
-	$(call signoff_step,b0_slice_signoff,signoff run signoff/nx_slice_b0.toml $(SIGNOFF_FLAGS) $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_slice_signoff.log
+	$(call signoff_step,b0_slice_signoff,signoff run signoff/nx_slice_b0.toml --out $(SIGNOFF_DIR)/nx_slice_b0 $(SIGNOFF_FLAGS) $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_slice_signoff.log
 
 signoff-b0-top: signoff-b0-slice
 	$(call signoff_step,b0_top_build,$(MAKE) b0-top)
-	$(call signoff_step,b0_top_signoff,signoff run signoff/nx_exchange_b0.toml $(SIGNOFF_FLAGS) $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_top_signoff.log
+	$(call signoff_step,b0_top_signoff,signoff run signoff/nx_exchange_b0.toml --out $(SIGNOFF_DIR)/nx_exchange_b0 $(SIGNOFF_FLAGS) $(B0_RECORD)); tail -3 $(SIGNOFF_STATUS)/b0_top_signoff.log
 
 B0_FLAT = FLAT_DIR=$(BUILD)/flat_b0 FLAT_SLICE_NETLIST=$(SIGNOFF_DIR)/nx_slice_b0/layout/final.v \
   FLAT_SLICE_SPEF_SS=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/SS.spef FLAT_SLICE_SPEF_FF=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/FF.spef \
@@ -57,10 +58,31 @@ signoff-b0-own: signoff-b0-top
 	done
 	$(call signoff_step,b0_scan-shift,$(MAKE) scan-shift-b0)
 	$(call signoff_step,b0_eq,$(MAKE) eq-b0)
+	$(call signoff_step,b0_macros-grid,$(MAKE) macros-grid-b0)
 
-signoff-handoff: signoff-b0-own
+# revision b1 by its metal-only script on the routed b0 top, with the b0 slices; B1_RECORD as B0_RECORD
+B1_RECORD ?=
+signoff-b1-top: signoff-b0-own
+	$(call signoff_step,b1_top_build,$(MAKE) b1-top)
+	$(call signoff_step,b1_top_signoff,signoff run signoff/nx_exchange_b1.toml --out $(SIGNOFF_DIR)/nx_exchange_b1 $(SIGNOFF_FLAGS) $(B1_RECORD)); tail -3 $(SIGNOFF_STATUS)/b1_top_signoff.log
+
+B1_FLAT = FLAT_DIR=$(BUILD)/flat_b1 FLAT_SLICE_NETLIST=$(SIGNOFF_DIR)/nx_slice_b0/layout/final.v \
+  FLAT_SLICE_SPEF_SS=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/SS.spef FLAT_SLICE_SPEF_FF=$(SIGNOFF_DIR)/nx_slice_b0/parasitics/FF.spef \
+  FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/nx_exchange_b1/layout/final.v FLAT_TOP_SPEF_SS=$(SIGNOFF_DIR)/nx_exchange_b1/parasitics/SS.spef \
+  FLAT_TOP_SPEF_FF=$(SIGNOFF_DIR)/nx_exchange_b1/parasitics/FF.spef
+
+signoff-b1-own: signoff-b1-top
+	for check in flat-timing flat-clocks; do \
+	  $(call signoff_step,b1_$$check,$(MAKE) $$check $(B1_FLAT)); \
+	done
+	$(call signoff_step,b1_scan-shift,$(MAKE) scan-shift-b1)
+	$(call signoff_step,b1_eq,$(MAKE) eq-b1)
+	$(call signoff_step,b1_macros-grid,$(MAKE) macros-grid-b1)
+
+signoff-handoff: signoff-b1-own
 	$(call signoff_step,handoff_a0,$(MAKE) handoff REV=a0)
 	$(call signoff_step,handoff_b0,$(MAKE) handoff REV=b0)
+	$(call signoff_step,handoff_b1,$(MAKE) handoff REV=b1)
 
 signoff-summary: signoff-handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
