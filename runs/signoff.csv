@@ -27,7 +27,7 @@ nx_exchange_b0,core_area_um2,160316
 nx_exchange_b0,die_area_um2,160324
 nx_exchange_b0,eco_cells_removed,0
 nx_exchange_b0,eco_cells_resized,0
-nx_exchange_b0,eco_disturbance,65
+nx_exchange_b0,eco_disturbance,144
 nx_exchange_b0,excepted_endpoints,12
 nx_exchange_b0,exceptions,6
 nx_exchange_b0,hold_slack_ns,0.006205
@@ -65,8 +65,8 @@ nx_slice_b0,cell_area_um2,2844.56
 nx_slice_b0,core_area_um2,16558.4
 nx_slice_b0,die_area_um2,16558.4
 nx_slice_b0,eco_cells_removed,0
-nx_slice_b0,eco_cells_resized,753
-nx_slice_b0,eco_disturbance,335
+nx_slice_b0,eco_cells_resized,736
+nx_slice_b0,eco_disturbance,381
 nx_slice_b0,excepted_endpoints,0
 nx_slice_b0,exceptions,2
 nx_slice_b0,hold_slack_ns,0.010202
