@@ -2,9 +2,11 @@
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test test-function test-grants test-b0-function test-reset-unknowns test-slice-flow test-top-flow test-own-checks
+.PHONY: test test-function test-grants test-b0-function test-b1-function test-reset-unknowns test-slice-flow test-top-flow \
+  test-own-checks
 
-TEST_PARTS := test-function test-grants test-b0-function test-reset-unknowns test-slice-flow test-top-flow test-own-checks
+TEST_PARTS := test-function test-grants test-b0-function test-b1-function test-reset-unknowns test-slice-flow test-top-flow \
+  test-own-checks
 
 test: $(TEST_PARTS)
 
@@ -26,6 +28,11 @@ test-grants: b0-src
 test-b0-function: b0-src
 	signoff run signoff/nx_exchange_b0.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/b0_function
 
+# revision b1's bench, mutants and coverage, and the mutants drawn on the register file that b1 changes
+test-b1-function: b1-src
+	signoff run signoff/nx_exchange_b1.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/b1_function
+	signoff run signoff/nx_exchange_b1_registers.toml --only mutants --out $(CI_OUT)/b1_register_mutants
+
 test-reset-unknowns: reset-unknowns reset-unknowns-case
 
 test-slice-flow: slice-place eq-slice check-slice-floorplan check-slice-floorplan-case check-slice-outline-case slice-early \
@@ -33,5 +40,5 @@ test-slice-flow: slice-place eq-slice check-slice-floorplan check-slice-floorpla
 
 test-top-flow: top-place top-check top-check-case top-early
 
-# the own target and IR checks, each on its bad inputs
-test-own-checks: targets-cases ir-cases
+# the own target, IR, and macro and grid checks, each on its bad inputs
+test-own-checks: targets-cases ir-cases macros-grid-cases

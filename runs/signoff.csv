@@ -38,6 +38,26 @@ nx_exchange_b0,setup_slack_ns,0.009988
 nx_exchange_b0,synth_cells,10459
 nx_exchange_b0,timed_endpoints,30070
 nx_exchange_b0,wire_length_um,372249
+nx_exchange_b1,bench_barrier_latency_cycles,8
+nx_exchange_b1,bench_record_latency_cycles,11
+nx_exchange_b1,bench_sustained_permille,776
+nx_exchange_b1,bench_window_end_ns,7573
+nx_exchange_b1,bench_window_start_ns,5795
+nx_exchange_b1,cell_area_um2,3746.75
+nx_exchange_b1,core_area_um2,160316
+nx_exchange_b1,die_area_um2,160324
+nx_exchange_b1,eco_disturbance,0
+nx_exchange_b1,eco_nets_rerouted,28
+nx_exchange_b1,excepted_endpoints,12
+nx_exchange_b1,exceptions,6
+nx_exchange_b1,hold_slack_ns,0.006208
+nx_exchange_b1,max_delays_ns,0.889
+nx_exchange_b1,period_ns,0.889
+nx_exchange_b1,power_mw,565.791
+nx_exchange_b1,setup_slack_ns,0.010095
+nx_exchange_b1,synth_cells,10530
+nx_exchange_b1,timed_endpoints,30088
+nx_exchange_b1,wire_length_um,372803
 nx_slice,bench_barrier_latency_cycles,8
 nx_slice,bench_record_latency_cycles,11
 nx_slice,bench_sustained_permille,778
