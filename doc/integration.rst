@@ -217,35 +217,90 @@ input delayed by its length, and inverted when the length is odd.
 
    * - Chain
      - Flops in revision a0
-     - Flops in revision b0
+     - Flops in revisions b0 and b1
      - Output
    * - [2s] of each slice
      - 1,951
-     - 1,951
+     - 1,953
      - inverted
    * - [2s+1] of each slice
      - 1,951
-     - 1,961
+     - 1,965
      - inverted
    * - [16]
      - 1,166
-     - 1,166
+     - 1,168
      - not inverted
    * - [17]
      - 1,167
-     - 1,167
+     - 1,169
      - inverted
    * - [18]
      - 1,167
-     - 1,175
+     - 1,179
      - inverted
    * - [19]
      - 110
      - 110
      - not inverted
 
-The flops that the ECOs of revision b0 add join the nearest chain of their
-clock, an even number to a chain, so no chain changes its polarity.
+The flops that the ECOs of revision b0 add, and the spare flops, join the
+nearest chain of their clock, an even number to a chain, so no chain changes
+its polarity. Revision b1 changes no chain: the spare flop that it uses keeps
+its place in chain [17].
+
+Spare cells
+===========
+
+Revision b0 carries spare cells for metal-only changes, as *Mooneye-NX net
+exchange*, section Revisions, states. Each is named spare_GROUP_KIND_N in the
+netlist, where KIND is nand2, nor2, inv, aoi21, oai21, aoi22, oai22, mux
+(AO22x1), buf, xor2 or flop, and each group's tie cells are spare_GROUP_tie_N.
+The place given is where the group starts; legalization puts its cells in the
+nearest free sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Start (um)
+     - Cells
+   * - nx_slice
+     - arbiter
+     - 56.34, 96.96
+     - nand2_0, _1, nor2_0, _1, inv_0, aoi21_0, oai21_0, mux_0, buf_0,
+       flop_0, _1, tie_0
+   * - nx_slice
+     - dispatcher
+     - 68.72, 112.29
+     - as arbiter
+   * - nx_slice
+     - registers
+     - 43.56, 103.51
+     - as arbiter
+   * - nx_exchange
+     - registers_a
+     - 406.21, 161.43
+     - nand2_0 to _2, nor2_0 to _2, inv_0, _1, aoi21_0, _1, oai21_0,
+       aoi22_0, oai22_0, mux_0, buf_0, xor2_0, flop_0, _1, tie_0, _1
+   * - nx_exchange
+     - registers_b
+     - 426.48, 158.26
+     - as registers_a
+   * - nx_exchange
+     - barrier
+     - 430.58, 149.66
+     - as registers_a
+   * - nx_exchange
+     - allocator
+     - 433.65, 138.22
+     - as registers_a
+
+Revision b1 uses 13 of the top's spares: registers_a nand2_0, nand2_1,
+nor2_1, nor2_2, inv_1 and oai21_0, and registers_b nand2_0 to nand2_2,
+nor2_0, inv_0, aoi21_0 and flop_0, which holds the saturation flag. The others
+stay tied.
 
 Power
 =====
@@ -256,12 +311,46 @@ The chip's grid must deliver the supply at the M7 straps with its own drop
 outside this limit. The macro power that the grid plan rests on is derived in
 *Mooneye-NX net exchange*, section IR drop.
 
+The specification's limit is 2% of the SS supply, 0.63 V, or 12.6 mV a rail,
+and every share below is given against 0.63 V. The drops are computed with
+the current of the sustained workload at the sign-off command's power corner,
+TT at 0.70 V, which draws more than SS at 0.63 V, so the figures are
+conservative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision a0, static drop
+     - VDD
+     - VSS
+     - How it is measured
+   * - slice, from its M5 straps, fed at the top's 594 M6 crossings a rail
+     - 4.04 mV, 0.64%
+     - 3.69 mV, 0.59%
+     - the sign-off command on the slice (runs r12 and r15; it reads 0.58%
+       and 0.53% of 0.70 V)
+   * - top, from its M7 straps to the slices' feed points
+     - 5.50 mV, 0.87%
+     - 5.39 mV, 0.86%
+     - the project's own analysis (``make ir-top ir-check``, run r12), which
+       draws each slice's current at its feed points
+   * - sum
+     - 9.54 mV, 1.51%
+     - 9.08 mV, 1.44%
+     - against 12.6 mV, 2%
+
+The sign-off command reads 3.51% (VDD) and 3.52% (VSS) at the top, because it
+draws each slice's current at one row of nodes, and that item stands open.
+Revision b0 keeps a0's grids and feed points. The block draws 564 mW on the
+sustained workload, 552 mW of it in the eight slices (run r12).
+
 Hand-off views
 ==============
 
 Each level, nx_slice and nx_exchange, is handed over in each revision as one
-folder of views, written by ``make handoff REV=a0`` or ``make handoff REV=b0``
-into ``build/handoff/REV/LEVEL/``. The target reads the routed databases that
+folder of views, written by ``make handoff REV=a0``, ``REV=b0`` or ``REV=b1``
+into ``build/handoff/REV/LEVEL/``. Revision b1 changes the top alone, so its
+slice folder holds the b0 slice's views. The target reads the routed databases that
 the flows have written and reruns no flow stage. It fails when a database of
 the revision is missing, when a view is older than the database it is written
 from, when a database changes while the views are written, and when any view
@@ -373,26 +462,19 @@ and at least 0 ps.
      - 612 and 20
      - 612 and 0
 
-Power
------
-
-Each level takes at most 1% of the 2% static drop limit per rail. In revision
-a0 the slice drops 0.58% of 0.7 V (4.04 mV) when fed at the top's 594 M6
-crossings a rail (run r12). The top's share is 0.87% of 0.63 V by the
-project's own analysis, which draws each slice's current at those crossings;
-the sign-off command reads 3.51% and 3.52% because it draws each slice's
-current at one row of nodes, and that item stands open. The block draws
-564 mW on the sustained workload, 552 mW of it in the eight slices (run r12).
-
 Revision state
 --------------
 
-Revision a0 and revision b0 of the slice are signed off (SIGNOFF PASS, runs
-r12 and r14). Both revisions of the top pass every check of the sign-off
-command but the static drop, which stands open for the reason given under
-Power above. Flat timing across both levels meets setup and hold at SS and FF
-in both modes, and the port registers lie within the 30 ps window at both
-corners; the mean insertion of 433 ps at SS misses the 400 ps planned, and the
-chip's tree must allow for the figures in section Clocks. The views of both
-revisions are built by ``make handoff``, and revision b0's differ from a0's
-only where the ECOs changed cells and wires.
+Revisions a0 and b0 of the slice are signed off (SIGNOFF PASS, runs r12 and
+r17), and revision b1 keeps the b0 slices. The three revisions of the top pass
+every check of the sign-off command but the static drop, which stands open for
+the reason given in section Power; revision b1 passes the frozen check of the
+b0 top's base layers, so it is made in metal alone (runs r18 and r19). Flat
+timing across both levels meets setup and hold at SS and FF in both modes for
+each revision, and the port registers lie within the 30 ps window at both
+corners; the mean insertion of 434 ps at SS misses the 400 ps planned, and the
+chip's tree must allow for the figures in section Clocks. The views of the
+three revisions are built by ``make handoff``. Revision b0's differ from a0's
+only where the ECOs and the spare cells changed cells and wires, and revision
+b1's top views from b0's only in the wires of the 28 nets that b1 routes and
+the logic of the rewired spares.
