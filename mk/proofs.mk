@@ -1,7 +1,8 @@
-# mutants that no port can show, proved by the design's cut against its mutated copy, in both revisions;
+# mutants that no port can show, proved by the design's cut against its mutated copy, in the three revisions;
 # each proof is also run once on a bad input, which must fail
 .PHONY: mutant-proofs
 
-mutant-proofs: b0-src
+mutant-proofs: b0-src b1-src
 	sh tb/equivalence/run_proofs.sh
 	sh tb/equivalence/run_proofs.sh build/b0/src b0
+	sh tb/equivalence/run_proofs.sh build/b1/src b1

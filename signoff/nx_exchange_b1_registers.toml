@@ -30,8 +30,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan, and scan_en only opens the clock gates and selects the scan inputs"
 
-# every module but the register file is simulated as written; a module is kept by naming the instance of the
-# top that holds it, and the top itself cannot be kept, so its own wiring is drawn from as well
+# every module but the register file is simulated as written; only modules that the top instantiates can be
+# named, and their own submodules are kept with them; the top itself cannot be kept, so its wiring is drawn too
 [[mutants.keep]]
 module = "nx_slice"
 reason = "the mutants of revision b1 are drawn on the unit that b1 changes"

@@ -45,6 +45,20 @@ copy armed nx_register_file nx_register_file_mutant top/nx_register_file.sv 's/a
 armed_miter armed
 prove armed armed PASS
 
+# register-file mutants of the armed flag drawn on revision b1 (make mutant-proofs on build/b1/src), each
+# the same as one of these edits: the flag loads the request, 0 or 1 in reset, or 1 after it, or always 1;
+# the AXI4-Lite side starts no request in a core reset, so the flag is 1 from the first cycle after it
+armed_edit() {
+  copy $1 nx_register_file nx_register_file_mutant top/nx_register_file.sv "$2" edit
+  armed_miter $1
+  prove $1 armed PASS
+}
+armed_edit armed_request 's/armed <= ~request;/armed <= request;/'
+armed_edit armed_zero 's/armed <= ~request;/armed <= 1'"'"'b0;/'
+armed_edit armed_one 's/armed <= ~request;/armed <= 1'"'"'b1;/'
+armed_edit armed_always 's/armed <= armed | ~request;/armed <= 1'"'"'b1;/'
+armed_edit armed_stuck 's/armed <= ~request;/armed <= 1'"'"'b1;/; s/armed <= armed | ~request;/armed <= 1'"'"'b1;/'
+
 # bad input: an acknowledge left high by the reset must show at the ports
 copy acknowledge nx_register_file nx_register_file_mutant top/nx_register_file.sv \
   '/if (!rst_n) begin/,/end else begin/ s/acknowledge <= 1.b0;/acknowledge <= 1'"'"'b1;/' edit
