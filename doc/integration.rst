@@ -469,7 +469,7 @@ Revisions a0 and b0 of the slice are signed off (SIGNOFF PASS, runs r12 and
 r17), and revision b1 keeps the b0 slices. The three revisions of the top pass
 every check of the sign-off command but the static drop, which stands open for
 the reason given in section Power; revision b1 passes the frozen check of the
-b0 top's base layers, so it is made in metal alone (runs r18 and r19). Flat
+b0 top's base layers, so it is made in metal alone (run r18). Flat
 timing across both levels meets setup and hold at SS and FF in both modes for
 each revision, and the port registers lie within the 30 ps window at both
 corners; the mean insertion of 434 ps at SS misses the 400 ps planned, and the

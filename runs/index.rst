@@ -244,6 +244,61 @@ trees and the parasitics are extracted from the routed layout.
      - 0
      - n/a
      - n/a
+   * - r17
+     - ddada53
+     - slice b0 with spares
+     - whole sign-off
+     - 19.3
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 17,549
+     - 90.99 x 181.98
+   * - r17
+     - ddada53
+     - top b0 with spares
+     - whole sign-off
+     - 10.0
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 26,623
+     - 850.70 x 188.46
+   * - r17
+     - ddada53
+     - both b0
+     - flat timing
+     - 19.2
+     - 0
+     - 6.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r18
+     - a180890, 060ae60
+     - top b1
+     - whole sign-off
+     - 10.1
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 26,623
+     - 850.70 x 188.46
+   * - r18
+     - a180890
+     - both b1
+     - flat timing
+     - 19.2
+     - 0
+     - 6.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
@@ -253,5 +308,6 @@ clean checkout), r10 (the top's drop as the sign-off command draws it), r11
 (one clock arrival for the port registers, and insertion), r12 (closure runs of
 revision a0), r13 (release 1.0, make signoff from a clean checkout), r14
 (sign-off of revision b0), r15 (both revisions under sign-off command 1.6d,
-and the last surviving mutants), r16 (DRC windows of four further seeds). ``runs/signoff.csv`` holds
+and the last surviving mutants), r16 (DRC windows of four further seeds), r17 (revision b0 with its spare cells, and the b0 slice's DRC
+seeds), r18 (revision b1, the metal-only change). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.

@@ -55,6 +55,10 @@ whole runs repeated (16:39 to 17:54).
      - within 2% of the recorded figures
      - within 2% of the recorded figures
 
+From the ECO scripts' own timing on extracted wires, the bank arbitration loop
+of the slice has 12.6 ps left (14.1 ps without the spares, run r14) and the
+top's register read path 35.9 ps (35.3 ps).
+
 The own checks on these runs (18:05 to 18:14):
 
 - Flat timing across both levels: +19.2 ps setup at SS and +9.0 ps hold at

@@ -5,10 +5,10 @@ r18: revision b1, a metal-only change
 ``make b1-top`` ran ``eco/top_b1.tcl`` (commit a180890) on the routed b0 top
 of run r17, with the b1 top synthesized from the b1 RTL (10,530 cells beside
 the slices, against b0's 10,459) for the register names. The sign-off command
-then ran every check of ``signoff/nx_exchange_b1.toml`` but DRC, LVS and the
-mutants, with ``--record`` for the first figures of b1 (``--out
-build/signoff_dev/b1_partial``, 18:21 to 18:25 after 38 minutes); the release
-run r19 ran the whole configuration.
+first ran every check of ``signoff/nx_exchange_b1.toml`` but DRC, LVS and the
+mutants with ``--record``, which wrote b1's first figures (``--out
+build/signoff_dev/b1_partial``, 38 minutes to 18:25), and then the whole
+configuration against them (bench of commit 060ae60, 18:50 to 19:30).
 
 The change
 ----------
@@ -56,12 +56,16 @@ Results
 
    * - Check
      - Result
-   * - sign-off command, all but DRC, LVS and mutants
-     - 26 checks passed, ir open (the drop row that starts with 'tool:',
-       3.52% and 3.53%); frozen: base layers, ports, pins, pin order,
-       outline and clock tree unchanged from the b0 top; cells added and
-       moved 0 (at most 0); setup +10.1 ps at SS, hold +6.2 ps at FF;
-       equiv and rtl pass; power 565.8 mW
+   * - sign-off command, whole run
+     - SIGNOFF OPEN, 30 checks passed, ir open (the drop row that starts
+       with 'tool:', 3.523% and 3.526%); frozen: base layers, ports, pins,
+       pin order, outline and clock tree with 0 changes from the b0 top;
+       cells added and moved 0 (at most 0), nets routed again 28; setup
+       +10.1 ps at SS, hold +6.2 ps at FF; equiv and rtl pass; mutants 29 of
+       30 and 17 of 20; coverage 99.6% of lines and 98.6% of branches; DRC
+       on 327 of 1,634 windows with no judged marker; LVS: 0 shorts, 0 of
+       34,351 nets open; power 565.8 mW; record within 2% of the partial
+       run's figures
    * - flat timing (b0 slices, b1 top)
      - +19.2 ps setup at SS, +6.2 ps hold at FF in function mode; shift mode
        passes; aclk to clk +26.6 ps, the path into ID[4]
@@ -84,14 +88,66 @@ Results
      - views written, with the b0 slice's
 
 The b1 bench (``eco/b1/tb``, run by ``signoff run signoff/nx_exchange_b1.toml
---only design,bench,mutants,coverage``): the twelve runs pass, with the b1
-cases in the spare run; sustained throughput 776 per mille, record latency 11
-cycles, barrier latency 8 cycles; mutants 29 of 30 and 17 of 20 over the
-whole design, with the four survivors of b0 (#6, #95, #99, #105, each settled
-as the README says); coverage 99.6% of lines and 98.6% of branches. Mutants
-drawn on the register file alone (``signoff/nx_exchange_b1_registers.toml``,
-every other module kept): 28 of 30 and 16 of 20 with the default draw, 28 of
-30 and 16 of 20 with seed 1, 27 of 30 and 20 of 20 with seed 2, each above the
-bars. Their survivors lie in the access sequence's armed flag and request
-watch and in the payload enables, logic of revision a0 that b1 does not
-change, and none in the saturation flag or the ID word.
+--only design,bench,mutants,coverage``): the twelve runs pass in 12.4 s, with
+the b1 cases in the spare run (17,229 cycles) and two new checks in the steps
+run; sustained throughput 776 per mille, record latency 11 cycles, barrier
+latency 8 cycles; mutants 29 of 30 and 17 of 20 over the whole design, with
+the four survivors of b0 (#6, #95, #99, #105, each settled as the README
+says); coverage 99.6% of lines and 98.6% of branches. The same bench on the b0
+sources fails all twelve runs (ID 0x4E58_0805 against 0x4E58_0815, and nine
+flag errors in the spare run).
+
+Mutants drawn on the register file alone (``signoff/nx_exchange_b1_registers.toml``,
+which keeps the seven units that the top instantiates; the top's own wiring is
+drawn too, since the command cannot keep the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - default, before the two new checks
+     - 26 of 30 (1 proved equivalent)
+     - 16 of 20
+     - 7, 10, 12, 19, 90, 95, 104, 107
+   * - default
+     - 28 of 30 (1 proved equivalent)
+     - 16 of 20
+     - 7, 12, 90, 95, 104, 107
+   * - seed 1
+     - 28 of 30
+     - 16 of 20
+     - 15, 22, 90, 99, 102, 104
+   * - seed 2
+     - 27 of 30
+     - 20 of 20
+     - 0, 18, 20
+
+Each draw is above the bars (85% and 70%). Two survivors got better checks,
+which now kill them: a write with partial strobes must return SLVERR and
+change nothing (default #10), and accesses outside the slice window, each
+after writes to every slice, must reach no slice (default #19). The others lie
+in logic of revision a0 that b1 does not change, none in the saturation flag or
+the ID word:
+
+- The armed flag's reset and hold (default #7, #90, #104, #107; seed 1 #22,
+  #102; seed 2 #20): the AXI4-Lite side starts no request in a core reset, so
+  the flag is 1 from the first cycle after it in the design and in each
+  mutant. ``make mutant-proofs`` proves each of these edits equal to the
+  design at the ports by the armed miter, on the a0, b0 and b1 sources (b1:
+  nine minutes, every proof passes and every bad input fails).
+- The armed flag inverted (default #95, seed 1 #104, seed 2 #18): every access
+  is served one clk cycle later and nothing else changes; the interface
+  leaves the response time free, so no check may require it and no proof of
+  equality holds. It stays a survivor.
+- The register bus's payload held or loaded while no request is out
+  (default #12, seed 1 #90, seed 2 #0): the slices read the payload only in
+  the first cycle of reg_valid, in which the mutants load the same value; the
+  bus is inside the top. Not proved; no port shows them.
+- Slice 3's answer always in the read data (seed 1 #15): a slice drives its
+  read data to zero outside its answer, so the OR adds nothing. Not proved.
+- Acknowledge falling one cycle after it rises (seed 1 #99): the AXI4-Lite
+  side samples it at fixed times after each kind of request; all twelve runs
+  pass with it. Not proved: it rests on those runs.

@@ -24,7 +24,7 @@ slices are the b0 slices.
 
 ## Status
 
-Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS** for `signoff/nx_slice.toml` (a0) and `signoff/nx_slice_b0.toml` (b0, with its spare cells; revision b1 keeps the b0 slices). Every revision of the top, `signoff/nx_exchange.toml` (a0), `nx_exchange_b0.toml` and `nx_exchange_b1.toml`, ends in **SIGNOFF OPEN**, with every check passed but the static drop, where the command draws each slice's current at one row of nodes; the rows in `signoff/pending` start with 'tool:' and the project's own analysis (`make ir-top ir-check`, 0.87% of 0.63 V) stands in for them. Revision b1 is made in metal alone: the command's frozen check keeps the b0 top's base layers (every cell and fill cell with its master and place), and no cell is added or moved. Flat timing across both levels meets setup and hold in both modes for each revision, and the port registers of both levels lie within the 30 ps window at SS and FF; the mean clock insertion of 434 ps at SS misses the 400 ps planned and is listed. Release 1.1 and release 1.0 are described below.
+Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS** for `signoff/nx_slice.toml` (a0) and `signoff/nx_slice_b0.toml` (b0, with its spare cells; revision b1 keeps the b0 slices). Every revision of the top, `signoff/nx_exchange.toml` (a0), `nx_exchange_b0.toml` and `nx_exchange_b1.toml`, ends in **SIGNOFF OPEN**, with every check passed but the static drop, where the command draws each slice's current at one row of nodes; the rows in `signoff/pending` start with 'tool:' and the project's own analysis (`make ir-top ir-check`, 0.87% of 0.63 V) stands in for them. Revision b1 is made in metal alone: the command's frozen check keeps the b0 top's base layers (every cell and fill cell with its master and place), and no cell is added or moved. Flat timing across both levels meets setup and hold in both modes for each revision, and the port registers of both levels lie within the 30 ps window at SS and FF; the mean clock insertion of 434 ps at SS misses the 400 ps planned and is listed. Release 1.0 is described below; release 1.1, which adds revision b1, is not recorded yet (see Open items).
 
 | Target | Specification | a0 measured | b0 measured | b1 measured | Runs |
 |---|---|---|---|---|---|
@@ -33,14 +33,14 @@ Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS*
 | flat timing across both levels | no negative slack | +20.7 ps setup, +6.2 ps hold | +19.2 ps setup, +6.2 ps hold | +19.2 ps setup, +6.2 ps hold | r12, r17, r18 |
 | port registers of both levels | within 30 ps of one mean (aim 15) | 21.5 ps at SS, 18.2 ps at FF | 21.5 ps at SS, 18.2 ps at FF | 21.5 ps at SS, 18.2 ps at FF | r12, r17, r18 |
 | clock insertion | at most 400 ps at SS | **433.4 ps** mean at the port registers | **433.8 ps** (a0's trees) | **433.9 ps** (a0's trees) | r11, r12, r17, r18 |
-| ECO room | 90 ps on the bank loop and the register read path | 113.0 ps bank loop, 90.9 ps slice read path, 151.7 ps top read path | 14.1 ps bank loop, 35.3 ps top read path after the ECOs (r14) | 26.6 ps on the read path into ID[4] (flat, aclk to clk) | r12, r14, r18 |
+| ECO room | 90 ps on the bank loop and the register read path | 113.0 ps bank loop, 90.9 ps slice read path, 151.7 ps top read path | 12.6 ps bank loop, 35.9 ps top read path after the ECOs and spares | 11.0 ps top read path (into ID[4]); 26.6 ps flat, aclk to clk | r12, r17, r18 |
 | ECO disturbance | cells added and moved: 400 a slice, 200 top; b1 none | n/a | slice 381 (260 added with 36 spare and tie cells, 121 moved, 736 resized, 0 removed), top 144 (144 added with 80 spare and tie cells, none moved, resized or removed) | 0 cells added, moved, resized or removed; 28 nets routed (16 rewired, 12 new) | r17, r18 |
 | spare cells | at least 32 (4 flops) a slice, 64 (8 flops) top | n/a | 33 (6 flops) a slice, 72 (8 flops) top | 13 of the top's used | r17, r18 |
 | sustained throughput | at least 625 per mille | 778 per mille | 776 per mille | 776 per mille | r12, r17, r18 |
 | record latency | at most 16 cycles | 11 cycles | 11 cycles | 11 cycles | r12, r17, r18 |
 | barrier latency | at most 22 cycles | 8 cycles | 8 cycles | 8 cycles | r12, r17, r18 |
-| mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 28 and 20, top 29 and 17 | slice 28 and 20, top 29 and 17 | top 29 and 17; register file alone: see run r18 | r12, r17, r18 |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | 99.6% of lines, 98.6% of branches | see run r18 | r12, r17, r18 |
+| mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 28 and 20, top 29 and 17 | slice 28 and 20, top 29 and 17 | top 29 and 17; register file alone 28 and 16, 28 and 16, 27 and 20 in three draws | r12, r17, r18 |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches | 99.6% of lines, 98.6% of branches | 99.6% of lines, 98.6% of branches | r12, r17, r18 |
 | slice utilization | at most 46% (routed) | 45.57% | 45.82% | b0's slices | r12, r17 |
 | channels between slices | at most 12 um | 11.92 to 11.97 um | as a0 | as a0 | r12 |
 | SLVT share | at most 32% of cells | 2.31% slice, 0.69% top (clock trees only) | as a0 | as a0 | r12 |
@@ -48,14 +48,14 @@ Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS*
 | static IR drop, top share | 1% of 0.63 V | 5.50 mV and 5.39 mV: 0.87% and 0.86% of 0.63 V by the own analysis; **3.51% and 3.52%** in the command | a0's grid; **3.52% and 3.53%** in the command | a0's grid; **3.52% and 3.53%** in the command | r12, r17, r18 |
 | static IR drop, sum | 2% of 0.63 V (12.6 mV) | 9.54 mV (1.51%) on VDD, 9.08 mV (1.44%) on VSS | as a0 | as a0 | r12, r15 |
 | macros and supply grid | unchanged by an ECO | n/a | as a0 at both levels | as b0 | r17, r18 |
-| DRC, LVS, routing | clean | clean at both levels; DRC windows of the whole run and further seeds: 112 of 190 slice windows (nine draws), 888 of 1,634 top windows (five draws), no judged marker | clean at both levels; 98 of 190 slice windows (five draws), 327 of 1,634 top windows (one draw), no judged marker | clean; see run r19 | r12, r16, r17, r19 |
+| DRC, LVS, routing | clean | clean at both levels; DRC windows of the whole run and further seeds: 112 of 190 slice windows (nine draws), 888 of 1,634 top windows (five draws), no judged marker | clean at both levels; 98 of 190 slice windows (five draws), 327 of 1,634 top windows (one draw), no judged marker | clean; 327 of 1,634 top windows (one draw), no judged marker | r12, r16, r17, r18 |
 | scan chains | every flop in a chain | 2 x 1,951 a slice; 1,166, 1,167, 1,167 (clk) and 110 (aclk) at the top; shift simulation passes | 1,953 and 1,965 a slice; 1,168, 1,169, 1,179 and 110 at the top; shift simulation passes | as b0; shift simulation passes | r12, r17, r18 |
 | equivalence | netlist equal to its RTL | routed slice and top against a0 RTL | ECO netlists with spares against the b0 RTL, both programs | b1 netlist against the b1 RTL, both programs | r12, r17, r18 |
 | cells | 23,000 a slice, 17,000 top (estimate) | 14,096 a slice, 10,724 top at synthesis; 17,289 and 26,479 placed | 14,296 a slice, 10,459 top at synthesis; 17,549 and 26,623 placed | 10,530 top at synthesis; 26,623 placed | r12, r17, r18 |
 
 The drop shares are all given against the specification's SS supply, 0.63 V, with the current of the sustained workload at the sign-off command's power corner (TT, 0.70 V), which draws more than SS does; the slice's share is what the command reads at the slice (0.58% and 0.53% of 0.70 V) and the top's is the project's own analysis. Together they take 1.51% of the 2% a rail.
 
-Figures come from the whole sign-off runs r12 (a0, flow of commit 0976abe), r17 (b0 with its spare cells, ECO scripts of commit ddada53) and from run r18 (b1, metal-only script of commit a180890), which ran every check of the b1 top but DRC, LVS and the mutants; the release run r19 ran them all. Earlier runs r13 to r16 are kept in `runs/` for release 1.0. LANES is 5, the accepted value nearest the cell estimate (run r01), so the design holds 72 SRAM macros rather than the 64 of the plan's LANES 4.
+Figures come from the whole sign-off runs r12 (a0, flow of commit 0976abe), r17 (b0 with its spare cells, ECO scripts of commit ddada53) and r18 (b1, metal-only script of commit a180890, bench of commit 060ae60). Earlier runs r13 to r16 are kept in `runs/` for release 1.0. LANES is 5, the accepted value nearest the cell estimate (run r01), so the design holds 72 SRAM macros rather than the 64 of the plan's LANES 4.
 
 Open items:
 
@@ -63,7 +63,9 @@ Open items:
 - The mean clock insertion at the port registers is 433.4 ps at SS (a0; 433.8 and 433.9 ps in b0 and b1, on a0's trees) against the 400 ps planned (`signoff/pending`, row clock_insertion). Three designed changes took it from 613 ps (run r11); the slices' trunk and their own trees set it.
 - The port-register window is 21.5 ps at SS and 18.2 ps at FF, inside the 30 ps bound but above the 15 ps aim.
 - The DRC deck runs on a sample of windows. The whole runs and further seeds (`--only drc --seed N`, counted by `scripts/drc_union.py`) covered 112 of the a0 slice's 190 windows, 98 of the b0 slice's, and 888 of the a0 top's 1,634, all clean (runs r16, r17); the b0 and b1 tops were drawn only in their whole runs. The other windows have not been checked by the deck. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
-- ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 14.1 ps left in b0 (113.0 ps in a0). ECO 2 leaves 35.3 ps on the top's register read path, and b1 26.6 ps on the path into ID[4].
+- ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 12.6 ps left in b0 with its spares (14.1 ps without them in run r14, 113.0 ps in a0). ECO 2 leaves 35.9 ps on the top's register read path, and b1 11.0 ps on the path into ID[4], each from the ECO scripts' own timing on extracted wires (flat timing on the sign-off parasitics reads 26.6 ps there). A further change on that path would need a faster gate than the spares hold.
+- Release 1.1 is not recorded. `make signoff` with the release bars has not been run from a clean checkout of the files that hold revision b1, and `signoff run --release` has not been run on the three revisions one by one; the figures above come from the whole runs named with them, each on layouts rebuilt from committed files. With the b1 steps, the target takes about four hours on this machine while other work shares it.
+- Survivors of the register file's own draw on b1 that no check kills and no proof settles: the armed flag inverted, which serves every access one cycle later (the interface leaves the response time free); the register bus's payload held while no request is out; one slice's answer always in the read data, which adds zero; and acknowledge falling a cycle early, which rests on the twelve runs alone (run r18). The armed flag's reset and hold survivors are proved equal to the design by `make mutant-proofs`.
 - The spares at the top all lie in the middle 30 um of the spine, by the register block, the barrier and the allocator, where those units are; a change near the producer ports or the slices' link ends would need long wires from them.
 
 The mutants that the sign-off draws keep (two in the a0 slice, one in the b0 slice, four at the top) are each killed or proved by a check of the project's own, which the command's bench cannot bind and the command does not read: the bank arbiter's tie order and pointer reset (slice #9, b0 slice #8 and top #6) and the dispatcher's cluster choice (top #95, against the dispatch order that the interface document now fixes), killed by the grant and dispatch checks of `make grant-check`; a bucket fill count and the register file's armed flag kept through the core reset (top #99 and #105) and the scatter's gathered word (slice #0, with scan_en low), proved equal to the design at the ports by `make mutant-proofs` (run r15).
