@@ -1007,16 +1007,23 @@ testbench is self-checking and is written from this specification and
      - lanes that lose their bank once, twice and three times running, two
        and more lanes with priority on one bank, and losses to register
        operations
-   * - spare (b0)
+   * - spare (b0, b1)
      - the skipped-step count after each reset, its increments, saturation,
        clear on read, a read in the cycle of an increment, and each reset in
-       the middle of a read
+       the middle of a read; in b1 also the saturation flag: a skip at 255,
+       a read that clears it, reads served in the cycles around a skip at
+       255, writes of SPARE, and each reset alone with the flag set
 
 The core_reset runs also reset the core with records in every bucket and with
 lanes meeting on every bank, and the credits run returns one credit too many
 on every port. Revision b0's bench is a patch on a0's (``eco/tb``) and runs
 the priority and spare runs in place of the second seeds of core_reset and
-credits, as the sign-off command takes twelve runs.
+credits, as the sign-off command takes twelve runs. Revision b1's bench is a
+patch on b0's (``eco/b1/tb``) with the same twelve runs: it expects the metal
+revision in ID, carries the flag cases in the spare run, and adds to the
+steps run writes with partial strobes, which must be refused, and accesses
+outside the slice window after writes to every slice, which must reach no
+slice.
 
 A grant check outside the bench (``make grant-check``) binds a model of the
 bank arbitration rules of either revision into every bank arbiter and checks
