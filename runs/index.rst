@@ -300,6 +300,18 @@ trees and the parasitics are extracted from the routed layout.
      - n/a
      - n/a
 
+   * - r19
+     - ddada53, 060ae60
+     - slice b0, top b0, top b1
+     - sign-off with the release bars
+     - as r17, r18
+     - 0
+     - as r17, r18
+     - 0
+     - 0
+     - as r17, r18
+     - as r17, r18
+
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
 outline), r06 (whole sign-off run of the slice), r07 (routed top and its whole
@@ -309,5 +321,5 @@ clean checkout), r10 (the top's drop as the sign-off command draws it), r11
 revision a0), r13 (release 1.0, make signoff from a clean checkout), r14
 (sign-off of revision b0), r15 (both revisions under sign-off command 1.6d,
 and the last surviving mutants), r16 (DRC windows of four further seeds), r17 (revision b0 with its spare cells, and the b0 slice's DRC
-seeds), r18 (revision b1, the metal-only change). ``runs/signoff.csv`` holds
+seeds), r18 (revision b1, the metal-only change), r19 (the release bars on the b0 and b1 layouts). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.

@@ -64,11 +64,29 @@ Open items:
 - The port-register window is 21.5 ps at SS and 18.2 ps at FF, inside the 30 ps bound but above the 15 ps aim.
 - The DRC deck runs on a sample of windows. The whole runs and further seeds (`--only drc --seed N`, counted by `scripts/drc_union.py`) covered 112 of the a0 slice's 190 windows, 98 of the b0 slice's, and 888 of the a0 top's 1,634, all clean (runs r16, r17); the b0 and b1 tops were drawn only in their whole runs. The other windows have not been checked by the deck. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
 - ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 12.6 ps left in b0 with its spares (14.1 ps without them in run r14, 113.0 ps in a0). ECO 2 leaves 35.9 ps on the top's register read path, and b1 11.0 ps on the path into ID[4], each from the ECO scripts' own timing on extracted wires (flat timing on the sign-off parasitics reads 26.6 ps there). A further change on that path would need a faster gate than the spares hold.
-- Release 1.1 is not recorded. `make signoff` with the release bars has not been run from a clean checkout of the files that hold revision b1, and `signoff run --release` has not been run on the three revisions one by one; the figures above come from the whole runs named with them, each on layouts rebuilt from committed files. With the b1 steps, the target takes about four hours on this machine while other work shares it.
+- Release 1.1 is not recorded. `make signoff` with the release bars has not been run from a clean checkout of the files that hold revision b1; a run in a fresh clone was stopped 20 minutes in, since with the b1 steps it would have taken about four hours on this machine beside the other runs (run r19). The release bars were applied to the b0 and b1 layouts one by one (run r19), not to a0 again. The figures above come from the whole runs named with them, each on layouts rebuilt from committed files.
 - Survivors of the register file's own draw on b1 that no check kills and no proof settles: the armed flag inverted, which serves every access one cycle later (the interface leaves the response time free); the register bus's payload held while no request is out; one slice's answer always in the read data, which adds zero; and acknowledge falling a cycle early, which rests on the twelve runs alone (run r18). The armed flag's reset and hold survivors are proved equal to the design by `make mutant-proofs`.
 - The spares at the top all lie in the middle 30 um of the spine, by the register block, the barrier and the allocator, where those units are; a change near the producer ports or the slices' link ends would need long wires from them.
 
 The mutants that the sign-off draws keep (two in the a0 slice, one in the b0 slice, four at the top) are each killed or proved by a check of the project's own, which the command's bench cannot bind and the command does not read: the bank arbiter's tie order and pointer reset (slice #9, b0 slice #8 and top #6) and the dispatcher's cluster choice (top #95, against the dispatch order that the interface document now fixes), killed by the grant and dispatch checks of `make grant-check`; a bucket fill count and the register file's armed flag kept through the core reset (top #99 and #105) and the scatter's gathered word (slice #0, with scan_en low), proved equal to the design at the ports by `make mutant-proofs` (run r15).
+
+## Release 1.1
+
+Release 1.1 is to hold the three revisions: a0 as in release 1.0, b0 with its
+spare cells, and b1. It is not recorded yet: `make signoff` with the release
+bars has not run from a clean checkout of the files that hold b1. The sign-off
+command's release bars were applied to the new layouts as runs r17 and r18
+rebuilt them from committed files, each run into its own folder (run r19):
+
+| Level and revision | Release verdict | What it reports |
+|---|---|---|
+| nx_slice b0 | SIGNOFF PASS, 30 checks | frozen, goals and record within 2% of r17 |
+| nx_exchange b0 | SIGNOFF FAIL, 30 checks passed, ir failed | the drop row only; frozen, goals and record within 2% of r17 |
+| nx_exchange b1 | SIGNOFF FAIL, 30 checks passed, ir failed | the drop row only; frozen with base layers, goals and record within 2% of r18 |
+
+As in release 1.0, an open item fails under the release bars, so the tops
+fail on the drop row that `signoff/pending` lists for the command's one-row
+model. The hand-off views of b1 are built by `make handoff REV=b1`.
 
 ## Release 1.0
 
