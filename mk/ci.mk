@@ -2,17 +2,26 @@
 CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test test-function test-grants test-b0-function test-b1-function test-reset-unknowns test-slice-flow test-top-flow \
-  test-own-checks
+.PHONY: test test-function test-grants test-b0-function test-b1-function test-b1-register-mutants test-reset-unknowns \
+  test-slice-flow test-top-flow test-own-checks test-setup
 
-TEST_PARTS := test-function test-grants test-b0-function test-b1-function test-reset-unknowns test-slice-flow test-top-flow \
-  test-own-checks
+TEST_PARTS := test-function test-grants test-b0-function test-b1-function test-b1-register-mutants test-reset-unknowns \
+  test-slice-flow test-top-flow test-own-checks
+
+# the parts in lanes that share no build folder, for .ci/run to run side by side once test-setup has built the
+# patched sources that several lanes read; a lane's parts run in its order, each after the one before
+TEST_LANES := test-function,test-grants+test-b0-function,test-b1-function,test-b1-register-mutants,\
+  test-reset-unknowns+test-slice-flow+test-top-flow+test-own-checks
 
 test: $(TEST_PARTS)
 
-.PHONY: test-parts
+.PHONY: test-parts test-lanes
 test-parts:
 	@echo $(TEST_PARTS)
+test-lanes:
+	@echo $(TEST_LANES)
+
+test-setup: b0-src b1-src
 
 test-function:
 	signoff run signoff/nx_exchange.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
@@ -28,9 +37,12 @@ test-grants: b0-src
 test-b0-function: b0-src
 	signoff run signoff/nx_exchange_b0.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/b0_function
 
-# revision b1's bench, mutants and coverage, and the mutants drawn on the register file that b1 changes
+# revision b1's bench, mutants and coverage
 test-b1-function: b1-src
 	signoff run signoff/nx_exchange_b1.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/b1_function
+
+# the mutants drawn on the register file that b1 changes
+test-b1-register-mutants: b1-src
 	signoff run signoff/nx_exchange_b1_registers.toml --only mutants --out $(CI_OUT)/b1_register_mutants
 
 test-reset-unknowns: reset-unknowns reset-unknowns-case

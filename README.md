@@ -127,7 +127,11 @@ reset; the slice flow through placement, its equivalence proof against the
 RTL, its floorplan checks and the scan shift simulation with its bad chains;
 the top flow through placement and its floorplan check; the early sign-off
 runs of both levels; and the own target, IR, and macro and grid checks on
-their bad inputs. `.ci/run` calls its parts one by one. `make model` runs the
+their bad inputs. `.ci/run` calls its parts (`make test-parts`) in five lanes
+side by side (`make test-lanes`), after `make test-setup` has built the
+patched sources that several lanes read; the parts of a lane run one after
+another, each with its own log in `build/ci_logs/`, and every part runs and
+reports after a failure. `make model` runs the
 protocol models, and `make mutant-proofs` the equivalence proofs of the
 mutants that no port can show.
 
