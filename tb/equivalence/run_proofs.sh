@@ -111,4 +111,66 @@ copy scatter_word nx_scatter nx_scatter_mutant slice/nx_scatter.sv "$stage; $wor
 has scatter_word nx_scatter_mutant "beat_data[b] & ~(BEAT_WIDTH'(1) << 20)"
 copy scatter_word nx_dispatcher nx_dispatcher slice/nx_dispatcher.sv ''
 prove scatter_word scatter FAIL
+
+# the register bus, in two proofs: a slice's register unit reads the payload only in the first cycle of
+# its reg_valid (regbus_slice_miter.sv), and the register file against its copy gives equal ports, equal
+# reg_valid and an equal payload in each such cycle (regbus_miter.sv)
+copy regbus_slice nx_slice_registers nx_slice_registers slice/nx_slice_registers.sv ''
+cp $checkout/tb/equivalence/regbus_slice_miter.sv $work/regbus_slice/
+prove regbus_slice regbus_slice PASS
+
+# bad input: slice units that read the payload in the second cycle of reg_valid
+second='s/^  logic                  bus_valid;$/  logic                  bus_valid;\n  logic                  bus_pending;/; s/^      bus_valid <= 1'"'"'b0;$/      bus_valid <= 1'"'"'b0;\n      bus_pending <= 1'"'"'b0;/; s/^      bus_valid <= reg_valid;$/      bus_pending <= reg_valid;\n      bus_valid <= reg_valid \& bus_pending;/'
+copy regbus_second nx_slice_registers nx_slice_registers slice/nx_slice_registers.sv "$second" edit
+has regbus_second nx_slice_registers "bus_valid <= reg_valid & bus_pending;"
+cp $checkout/tb/equivalence/regbus_slice_miter.sv $work/regbus_second/
+prove regbus_second regbus_slice FAIL
+
+# the register file of b0 and b1 also takes step_skipped, shared by both copies, as in the armed miter
+regbus_miter() {
+  if grep -q step_skipped $root/rtl/top/nx_register_file.sv; then
+    sed 's/\.barrier_waiting(barrier_waiting),/.barrier_waiting(barrier_waiting), .step_skipped(step_skipped),/' \
+      $checkout/tb/equivalence/regbus_miter.sv > $work/$1/regbus_miter.sv
+  else
+    cp $checkout/tb/equivalence/regbus_miter.sv $work/$1/
+  fi
+}
+
+# a register-file copy whose edit must bring in a text, slice 3's unit as it is or with an edit that must
+# bring in a text, and the verdict
+regbus() {
+  copy $1 nx_register_file nx_register_file_mutant top/nx_register_file.sv "$2" edit
+  has $1 nx_register_file_mutant "$3"
+  copy $1 nx_slice_registers nx_slice_registers slice/nx_slice_registers.sv "$4" "$4"
+  if [ -n "$4" ]; then
+    has $1 nx_slice_registers "$5"
+  fi
+  regbus_miter $1
+  prove $1 regbus $6
+}
+
+# register-file mutants of the payload drawn on revision b1 (make mutant-proofs on build/b1/src): default
+# 12 ('~core_busy' stuck at 1 in the payload's load condition, in all three payload registers and in
+# reg_address alone), seed 1 90 (the condition stuck at 1 in reg_address) and seed 2 0 (reg_write set to 1
+# whenever it is not loaded); the AXI4-Lite side keeps the request's address and data while the core is busy
+busy_all='s/if (~core_busy & window) begin/if (1'"'"'b1 \& window) begin/'
+busy_address='/^      reg_address <= request_address\[2:0\];$/d; s/^    if (~core_busy & window) begin$/    if (1'"'"'b1 \& window) begin\n      reg_address <= request_address[2:0];\n    end\n    if (~core_busy \& window) begin/'
+always_address='/^      reg_address <= request_address\[2:0\];$/d; s/^    if (~core_busy & window) begin$/    if (1'"'"'b1) begin\n      reg_address <= request_address[2:0];\n    end\n    if (~core_busy \& window) begin/'
+write_one='/^      reg_write <= request_write;$/d; s/^    if (~core_busy & window) begin$/    if (~core_busy \& window) begin\n      reg_write <= request_write;\n    end else begin\n      reg_write <= 1'"'"'b1;\n    end\n    if (~core_busy \& window) begin/'
+regbus regbus_busy "$busy_all" "if (1'b1 & window) begin" '' '' PASS
+regbus regbus_busy_address "$busy_address" "if (1'b1 & window) begin" '' '' PASS
+regbus regbus_address "$always_address" "if (1'b1) begin" '' '' PASS
+regbus regbus_write "$write_one" "reg_write <= 1'b1;" '' '' PASS
+
+# bad input: the payload loaded only while the core is busy, so a slice reads the payload of the access before
+regbus regbus_late 's/if (~core_busy & window) begin/if (core_busy \& window) begin/' "if (core_busy & window) begin" '' '' FAIL
+
+# seed 1 mutant 15 of the same draw: slice 3's answer always in the read data, which adds nothing since a slice's register
+# unit drives its read data to zero outside a read answer
+answer_three='s/answer_data\[s\] & {32{reg_valid\[s\]}}/answer_data[s] \& {32{s == 3 ? 1'"'"'b1 : reg_valid[s]}}/'
+regbus regbus_answer "$answer_three" "s == 3 ? 1'b1 : reg_valid[s]" '' '' PASS
+
+# bad input: the same, with a slice 3 unit whose read data is the addressed register in every cycle
+regbus regbus_nonzero "$answer_three" "s == 3 ? 1'b1 : reg_valid[s]" \
+  "s/reg_read_data <= (start && !bus_write) ? read_value : '0;/reg_read_data <= read_value;/" "reg_read_data <= read_value;" FAIL
 echo "proofs ${2:-a0}: PASS"
