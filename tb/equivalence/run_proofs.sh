@@ -8,10 +8,11 @@ work=$checkout/build/verif/equivalence/${2:-a0}
 rm -rf $work
 mkdir -p $work
 
-# the proof reads the solver's own verdict, so a time-out or crash is no pass
+# the proof reads the solver's own verdict, so a time-out or crash is no pass; the bucket fill proof took
+# up to 18 minutes on a loaded machine, so each proof has an hour
 prove() {
   sed "s|@ROOT@|$root|" $checkout/tb/equivalence/$2.sby > $work/$1/$2.sby
-  (cd $work/$1 && timeout 1200 sby -f $2.sby > $2.log 2>&1) || true
+  (cd $work/$1 && timeout 3600 sby -f $2.sby > $2.log 2>&1) || true
   verdict=$(grep -o -E 'DONE \((PASS|FAIL|UNKNOWN|ERROR|TIMEOUT)' $work/$1/$2.log | tail -1)
   echo "$1: ${verdict:-no verdict}"
   case "$verdict" in
