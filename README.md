@@ -24,7 +24,7 @@ slices are the b0 slices.
 
 ## Status
 
-Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS** for `signoff/nx_slice.toml` (a0) and `signoff/nx_slice_b0.toml` (b0, with its spare cells; revision b1 keeps the b0 slices). Every revision of the top, `signoff/nx_exchange.toml` (a0), `nx_exchange_b0.toml` and `nx_exchange_b1.toml`, ends in **SIGNOFF OPEN**, with every check passed but the static drop, where the command draws each slice's current at one row of nodes; the rows in `signoff/pending` start with 'tool:' and the project's own analysis (`make ir-top ir-check`, 0.87% of 0.63 V) stands in for them. Revision b1 is made in metal alone: the command's frozen check keeps the b0 top's base layers (every cell and fill cell with its master and place), and no cell is added or moved. Flat timing across both levels meets setup and hold in both modes for each revision, and the port registers of both levels lie within the 30 ps window at SS and FF; the mean clock insertion of 434 ps at SS misses the 400 ps planned and is listed. Release 1.0 is described below; release 1.1, which adds revision b1, is not recorded yet (see Open items).
+Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS** for `signoff/nx_slice.toml` (a0) and `signoff/nx_slice_b0.toml` (b0, with its spare cells; revision b1 keeps the b0 slices). Every revision of the top, `signoff/nx_exchange.toml` (a0), `nx_exchange_b0.toml` and `nx_exchange_b1.toml`, ends in **SIGNOFF OPEN**, with every check passed but the static drop, where the command draws each slice's current at one row of nodes; the rows in `signoff/pending` start with 'tool:' and the project's own analysis (`make ir-top ir-check`, 0.87% of 0.63 V) stands in for them. Revision b1 is made in metal alone: the command's frozen check keeps the b0 top's base layers (every cell and fill cell with its master and place), and no cell is added or moved. Flat timing across both levels meets setup and hold in both modes for each revision, and the port registers of both levels lie within the 30 ps window at SS and FF; the mean clock insertion of 434 ps at SS misses the 400 ps planned and is listed. Release 1.1 (files of commit c3e7389, all three revisions, rebuilt and signed off from a clean checkout in run r20) and release 1.0 are described below.
 
 | Target | Specification | a0 measured | b0 measured | b1 measured | Runs |
 |---|---|---|---|---|---|
@@ -55,38 +55,48 @@ Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS*
 
 The drop shares are all given against the specification's SS supply, 0.63 V, with the current of the sustained workload at the sign-off command's power corner (TT, 0.70 V), which draws more than SS does; the slice's share is what the command reads at the slice (0.58% and 0.53% of 0.70 V) and the top's is the project's own analysis. Together they take 1.51% of the 2% a rail.
 
-Figures come from the whole sign-off runs r12 (a0, flow of commit 0976abe), r17 (b0 with its spare cells, ECO scripts of commit ddada53) and r18 (b1, metal-only script of commit a180890, bench of commit 060ae60). Earlier runs r13 to r16 are kept in `runs/` for release 1.0. LANES is 5, the accepted value nearest the cell estimate (run r01), so the design holds 72 SRAM macros rather than the 64 of the plan's LANES 4.
+Figures come from the whole sign-off runs r12 (a0, flow of commit 0976abe), r17 (b0 with its spare cells, ECO scripts of commit ddada53) and r18 (b1, metal-only script of commit a180890, bench of commit 060ae60). Run r20, `make signoff` with the release bars from a clean checkout of commit c3e7389, gave the same slack, flat timing, clock, drop, disturbance, bench, mutant, coverage and scan figures as this table (the register file's own mutant draws, the DRC seeds and the ECO scripts' own timing were not part of it), and its five final layouts equal those of r12, r17 and r18 byte for byte. Earlier runs r13 to r16 are kept in `runs/` for release 1.0. LANES is 5, the accepted value nearest the cell estimate (run r01), so the design holds 72 SRAM macros rather than the 64 of the plan's LANES 4.
 
 Open items:
 
-- The sign-off command's static drop at the top (3.51% and 3.52% in a0, 3.52% and 3.53% in b0 and b1) stands in `signoff/pending` with a reason that starts with 'tool:'; the evidence is in run r10, and sign-off command 1.6d reads the same figures (runs r15, r17).
+- The sign-off command's static drop at the top (3.51% and 3.52% in a0, 3.52% and 3.53% in b0 and b1) stands in `signoff/pending` with a reason that starts with 'tool:'; the evidence is in run r10, and sign-off command 1.6d reads the same figures (runs r15, r17), also when run again on the a0 top for this release (3.5146% and 3.5176%, run r20).
 - The mean clock insertion at the port registers is 433.4 ps at SS (a0; 433.8 and 433.9 ps in b0 and b1, on a0's trees) against the 400 ps planned (`signoff/pending`, row clock_insertion). Three designed changes took it from 613 ps (run r11); the slices' trunk and their own trees set it.
 - The port-register window is 21.5 ps at SS and 18.2 ps at FF, inside the 30 ps bound but above the 15 ps aim.
 - The DRC deck runs on a sample of windows. The whole runs and further seeds (`--only drc --seed N`, counted by `scripts/drc_union.py`) covered 112 of the a0 slice's 190 windows, 98 of the b0 slice's, and 888 of the a0 top's 1,634, all clean (runs r16, r17); the b0 and b1 tops were drawn only in their whole runs. The other windows have not been checked by the deck. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
 - ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 12.6 ps left in b0 with its spares (14.1 ps without them in run r14, 113.0 ps in a0). ECO 2 leaves 35.9 ps on the top's register read path, and b1 11.0 ps on the path into ID[4], each from the ECO scripts' own timing on extracted wires (flat timing on the sign-off parasitics reads 26.6 ps there). A further change on that path would need a faster gate than the spares hold.
-- Release 1.1 is not recorded. `make signoff` with the release bars has not been run from a clean checkout of the files that hold revision b1; a run in a fresh clone was stopped 20 minutes in, since with the b1 steps it would have taken about four hours on this machine beside the other runs (run r19). The release bars were applied to the b0 and b1 layouts one by one (run r19), not to a0 again. The figures above come from the whole runs named with them, each on layouts rebuilt from committed files.
-- Survivors of the register file's own draw on b1 that no check kills and no proof settles: the armed flag inverted, which serves every access one cycle later (the interface leaves the response time free); the register bus's payload held while no request is out; one slice's answer always in the read data, which adds zero; and acknowledge falling a cycle early, which rests on the twelve runs alone (run r18). The armed flag's reset and hold survivors are proved equal to the design by `make mutant-proofs`.
+- Survivors of the register file's own draw on b1 that no check kills and no proof settles: the armed flag inverted, which serves every access one cycle later (the interface leaves the response time free), and acknowledge falling a cycle early, which rests on the twelve runs alone (run r18). The armed flag's reset and hold survivors, the register bus's payload held or loaded while no request is out, and slice 3's answer always in the read data are proved equal to the design at the ports by `make mutant-proofs` (runs r18, r21); the payload proof rests on a slice reading the payload only in the first cycle of an access, which a proof of its own shows.
 - The spares at the top all lie in the middle 30 um of the spine, by the register block, the barrier and the allocator, where those units are; a change near the producer ports or the slices' link ends would need long wires from them.
 
 The mutants that the sign-off draws keep (two in the a0 slice, one in the b0 slice, four at the top) are each killed or proved by a check of the project's own, which the command's bench cannot bind and the command does not read: the bank arbiter's tie order and pointer reset (slice #9, b0 slice #8 and top #6) and the dispatcher's cluster choice (top #95, against the dispatch order that the interface document now fixes), killed by the grant and dispatch checks of `make grant-check`; a bucket fill count and the register file's armed flag kept through the core reset (top #99 and #105) and the scatter's gathered word (slice #0, with scan_en low), proved equal to the design at the ports by `make mutant-proofs` (run r15).
 
 ## Release 1.1
 
-Release 1.1 is to hold the three revisions: a0 as in release 1.0, b0 with its
-spare cells, and b1. It is not recorded yet: `make signoff` with the release
-bars has not run from a clean checkout of the files that hold b1. The sign-off
-command's release bars were applied to the new layouts as runs r17 and r18
-rebuilt them from committed files, each run into its own folder (run r19):
+Release 1.1 holds the three revisions: a0 as in release 1.0, b0 with its
+spare cells, and b1, the metal-only change of the b0 top. Its design, flow,
+ECO and build files are those of commit c3e7389, and its records follow it.
+The commits after c3e7389 add run records, documents and checks that change
+no design, flow or ECO file: the landing checks in lanes side by side
+(`.ci/run`, `make test-lanes`), the proofs of the register bus's survivors
+(`tb/equivalence/regbus*`) and a longer time-out for each mutant proof. Run
+r20 rebuilt it from a clean checkout with `make signoff
+SIGNOFF_FLAGS=--release` in 3 h 03 min, which applies the release bars to
+every sign-off run, each into its own folder:
 
 | Level and revision | Release verdict | What it reports |
 |---|---|---|
-| nx_slice b0 | SIGNOFF PASS, 30 checks | frozen, goals and record within 2% of r17 |
-| nx_exchange b0 | SIGNOFF FAIL, 30 checks passed, ir failed | the drop row only; frozen, goals and record within 2% of r17 |
-| nx_exchange b1 | SIGNOFF FAIL, 30 checks passed, ir failed | the drop row only; frozen with base layers, goals and record within 2% of r18 |
+| nx_slice a0 | SIGNOFF PASS, 29 checks | record within 2% of r12 |
+| nx_exchange a0 | SIGNOFF FAIL, 29 checks passed, ir failed | the drop row only (3.5146% and 3.5176%); record within 2% of r12 |
+| nx_slice b0 | SIGNOFF PASS, 30 checks | frozen, goals (disturbance 381) and record within 2% of r17 |
+| nx_exchange b0 | SIGNOFF FAIL, 30 checks passed, ir failed | the drop row only (3.523% and 3.526%); frozen, levels, goals (disturbance 144) and record within 2% of r17 |
+| nx_exchange b1 | SIGNOFF FAIL, 30 checks passed, ir failed | the drop row only (3.523% and 3.526%); frozen with base layers, goals (disturbance 0, 28 nets rerouted) and record within 2% of r18 |
 
-As in release 1.0, an open item fails under the release bars, so the tops
-fail on the drop row that `signoff/pending` lists for the command's one-row
-model. The hand-off views of b1 are built by `make handoff REV=b1`.
+Every own step passed but the three clock reports, which fail on the
+insertion row alone (433.4, 433.8 and 433.9 ps against 400 ps), so the target
+ended with exit status 2, as described under Building and testing. As in
+release 1.0, an open item fails under the release bars, so the tops fail on
+the drop row that `signoff/pending` lists for the command's one-row model.
+The hand-off views of a0, b0 and b1 are built by `make handoff REV=a0`,
+`REV=b0` and `REV=b1` into `build/handoff/`.
 
 ## Release 1.0
 
