@@ -114,4 +114,15 @@ What stays open
   shows it.
 - Still neither killed nor proved: the armed flag inverted (every access one
   clk cycle later, which the interface allows) and acknowledge falling one
-  cycle early (seed 1 #99, which rests on the bench's twelve runs).
+  cycle early (seed 1 #99).
+- A probe outside the committed files (the register-bus miter with only the
+  AXI4-Lite outputs asserted, bounded to 60 half-cycles, on the b1 sources)
+  shows seed 1 #99 at the ports: its acknowledge falls while the request is
+  still held, the AXI4-Lite side can miss the one-cycle pulse, and the core,
+  still armed, starts the same access again (in the trace a write to slice
+  7's LIST_CTRL goes out twice and its write response comes later). A later
+  response is allowed; the repeated access is not, but the bench's runs do
+  not show it, since a repeated write or read of the registers they use gives
+  the same data. A read of SPARE served twice would clear skipped steps that
+  arrive between the two serves. No run of the bench places skipped steps
+  there; the mutant needs such a run, and has none yet.
