@@ -121,8 +121,10 @@ What stays open
   still held, the AXI4-Lite side can miss the one-cycle pulse, and the core,
   still armed, starts the same access again (in the trace a write to slice
   7's LIST_CTRL goes out twice and its write response comes later). A later
-  response is allowed; the repeated access is not, but the bench's runs do
-  not show it, since a repeated write or read of the registers they use gives
-  the same data. A read of SPARE served twice would clear skipped steps that
-  arrive between the two serves. No run of the bench places skipped steps
+  response is allowed; a repeated access changes what an access that clears
+  does, but the bench's runs do not show it: whether the AXI4-Lite side, on aclk, misses the pulse turns on
+  the phase of aclk in the cycle of the answer, and a repeated write or read
+  of the registers the runs use gives the same data. A repeated clear (a read
+  of SPARE, a write to a slice's error counter) would lose the events that
+  arrive between the two serves. No run of the bench places events
   there; the mutant needs such a run, and has none yet.

@@ -64,7 +64,7 @@ Open items:
 - The port-register window is 21.5 ps at SS and 18.2 ps at FF, inside the 30 ps bound but above the 15 ps aim.
 - The DRC deck runs on a sample of windows. The whole runs and further seeds (`--only drc --seed N`, counted by `scripts/drc_union.py`) covered 112 of the a0 slice's 190 windows, 98 of the b0 slice's, and 888 of the a0 top's 1,634, all clean (runs r16, r17); the b0 and b1 tops were drawn only in their whole runs. The other windows have not been checked by the deck. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
 - ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 12.6 ps left in b0 with its spares (14.1 ps without them in run r14, 113.0 ps in a0). ECO 2 leaves 35.9 ps on the top's register read path, and b1 11.0 ps on the path into ID[4], each from the ECO scripts' own timing on extracted wires (flat timing on the sign-off parasitics reads 26.6 ps there). A further change on that path would need a faster gate than the spares hold.
-- Survivors of the register file's own draw on b1 that no check kills and no proof settles: the armed flag inverted, which serves every access one cycle later (the interface leaves the response time free), and acknowledge falling a cycle early (run r18), which a bounded probe shows serving an access twice while the AXI4-Lite side still holds it; no bench run places skipped steps between the two serves of a SPARE read, where that would show, so the mutant needs a new run (run r21). The armed flag's reset and hold survivors, the register bus's payload held or loaded while no request is out, and slice 3's answer always in the read data are proved equal to the design at the ports by `make mutant-proofs` (runs r18, r21); the payload proof rests on a slice reading the payload only in the first cycle of an access, which a proof of its own shows.
+- Survivors of the register file's own draw on b1 that no check kills and no proof settles: the armed flag inverted, which serves every access one cycle later (the interface leaves the response time free), and acknowledge falling a cycle early (run r18), which a bounded probe shows repeating an access when the AXI4-Lite side misses the one-cycle acknowledge; a repeated clear (a read of SPARE, a write to a slice's error counter) would lose the events between the two serves, but no bench run places events there, so the mutant needs a new run (run r21). The armed flag's reset and hold survivors, the register bus's payload held or loaded while no request is out, and slice 3's answer always in the read data are proved equal to the design at the ports by `make mutant-proofs` (runs r18, r21); the payload proof rests on a slice reading the payload only in the first cycle of an access, which a proof of its own shows.
 - The spares at the top all lie in the middle 30 um of the spine, by the register block, the barrier and the allocator, where those units are; a change near the producer ports or the slices' link ends would need long wires from them.
 
 The mutants that the sign-off draws keep (two in the a0 slice, one in the b0 slice, four at the top) are each killed or proved by a check of the project's own, which the command's bench cannot bind and the command does not read: the bank arbiter's tie order and pointer reset (slice #9, b0 slice #8 and top #6) and the dispatcher's cluster choice (top #95, against the dispatch order that the interface document now fixes), killed by the grant and dispatch checks of `make grant-check`; a bucket fill count and the register file's armed flag kept through the core reset (top #99 and #105) and the scatter's gathered word (slice #0, with scan_en low), proved equal to the design at the ports by `make mutant-proofs` (run r15).
