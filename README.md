@@ -48,7 +48,7 @@ Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS*
 | static IR drop, top share | 1% of 0.63 V | 5.50 mV and 5.39 mV: 0.87% and 0.86% of 0.63 V by the own analysis; **3.51% and 3.52%** in the command | a0's grid; **3.52% and 3.53%** in the command | a0's grid; **3.52% and 3.53%** in the command | r12, r17, r18 |
 | static IR drop, sum | 2% of 0.63 V (12.6 mV) | 9.54 mV (1.51%) on VDD, 9.08 mV (1.44%) on VSS | as a0 | as a0 | r12, r15 |
 | macros and supply grid | unchanged by an ECO | n/a | as a0 at both levels | as b0 | r17, r18 |
-| DRC, LVS, routing | clean | clean at both levels; DRC windows of the whole run and further seeds: 112 of 190 slice windows (nine draws), 888 of 1,634 top windows (five draws), no judged marker | clean at both levels; 98 of 190 slice windows (five draws), 327 of 1,634 top windows (one draw), no judged marker | clean; 327 of 1,634 top windows (one draw), no judged marker | r12, r16, r17, r18 |
+| DRC, LVS, routing | clean | clean at both levels; DRC windows of the whole run and further seeds: 112 of 190 slice windows (nine draws), 888 of 1,634 top windows (five draws), no judged marker | clean at both levels; 98 of 190 slice windows (five draws), 792 of 1,634 top windows (four draws), no judged marker | clean; 792 of 1,634 top windows (four draws), no judged marker | r12, r16, r17, r18, r22 |
 | scan chains | every flop in a chain | 2 x 1,951 a slice; 1,166, 1,167, 1,167 (clk) and 110 (aclk) at the top; shift simulation passes | 1,953 and 1,965 a slice; 1,168, 1,169, 1,179 and 110 at the top; shift simulation passes | as b0; shift simulation passes | r12, r17, r18 |
 | equivalence | netlist equal to its RTL | routed slice and top against a0 RTL | ECO netlists with spares against the b0 RTL, both programs | b1 netlist against the b1 RTL, both programs | r12, r17, r18 |
 | cells | 23,000 a slice, 17,000 top (estimate) | 14,096 a slice, 10,724 top at synthesis; 17,289 and 26,479 placed | 14,296 a slice, 10,459 top at synthesis; 17,549 and 26,623 placed | 10,530 top at synthesis; 26,623 placed | r12, r17, r18 |
@@ -62,7 +62,7 @@ Open items:
 - The sign-off command's static drop at the top (3.51% and 3.52% in a0, 3.52% and 3.53% in b0 and b1) stands in `signoff/pending` with a reason that starts with 'tool:'; the evidence is in run r10, and sign-off command 1.6d reads the same figures (runs r15, r17), also when run again on the a0 top for this release (3.5146% and 3.5176%, run r20).
 - The mean clock insertion at the port registers is 433.4 ps at SS (a0; 433.8 and 433.9 ps in b0 and b1, on a0's trees) against the 400 ps planned (`signoff/pending`, row clock_insertion). Three designed changes took it from 613 ps (run r11); the slices' trunk and their own trees set it.
 - The port-register window is 21.5 ps at SS and 18.2 ps at FF, inside the 30 ps bound but above the 15 ps aim.
-- The DRC deck runs on a sample of windows. The whole runs and further seeds (`--only drc --seed N`, counted by `scripts/drc_union.py`) covered 112 of the a0 slice's 190 windows, 98 of the b0 slice's, and 888 of the a0 top's 1,634, all clean (runs r16, r17); the b0 and b1 tops were drawn only in their whole runs. The other windows have not been checked by the deck. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
+- The DRC deck runs on a sample of windows. The whole runs and further seeds (`--only drc --seed N`, counted by `scripts/drc_union.py`) covered 112 of the a0 slice's 190 windows, 98 of the b0 slice's, 888 of the a0 top's 1,634 and 792 each of the b0 and b1 tops', all clean (runs r16, r17, r22). The other windows have not been checked by the deck. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
 - ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 12.6 ps left in b0 with its spares (14.1 ps without them in run r14, 113.0 ps in a0). ECO 2 leaves 35.9 ps on the top's register read path, and b1 11.0 ps on the path into ID[4], each from the ECO scripts' own timing on extracted wires (flat timing on the sign-off parasitics reads 26.6 ps there). A further change on that path would need a faster gate than the spares hold.
 - Survivors of the register file's own draw on b1 that no check kills and no proof settles: the armed flag inverted, which serves every access one cycle later (the interface leaves the response time free), and acknowledge falling a cycle early (run r18), which a bounded probe shows repeating an access when the AXI4-Lite side misses the one-cycle acknowledge; a repeated clear (a read of SPARE, a write to a slice's error counter) would lose the events between the two serves, but no bench run places events there, so the mutant needs a new run (run r21). The armed flag's reset and hold survivors, the register bus's payload held or loaded while no request is out, and slice 3's answer always in the read data are proved equal to the design at the ports by `make mutant-proofs` (runs r18, r21); the payload proof rests on a slice reading the payload only in the first cycle of an access, which a proof of its own shows.
 - The spares at the top all lie in the middle 30 um of the spine, by the register block, the barrier and the allocator, where those units are; a change near the producer ports or the slices' link ends would need long wires from them.
