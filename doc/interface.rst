@@ -351,8 +351,8 @@ Top registers
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x4E58, [15:8] 8 (slices), [7:4] metal revision: 0 in
-       revisions a0 and b0, 1 in revision b1, [3:0] LANES
+     - [31:16] 0x4E58, [15:8] 8 (slices), [7:4] revision: 0 in
+       revisions a0 and b0, 1 in revision b1, 2 in revision c0, [3:0] LANES
    * - 0x004
      - STATUS
      - RO
@@ -398,6 +398,10 @@ read a step_skipped pulse does not set the flag, even with the count at 255,
 and counts into the cleared count as in revision b0, which then becomes one. A
 core reset clears the flag, and an AXI4-Lite reset alone keeps it. A write to
 SPARE leaves the flag as it is.
+
+Revision c0 is a new stepping of all layers with the function of revision b1.
+Its ID register reads 0x4E58_0825, with 2 in [7:4], and every other register,
+port and cycle of behaviour is as in revision b1.
 
 Slice registers
 ---------------
