@@ -335,7 +335,8 @@ ignored. The interface follows these rules.
 * Every access while the core is in reset returns SLVERR, and a read returns
   data 0.
 
-The number of cycles before a ready or a response is free.
+The number of cycles before a ready is free. Response times are fixed and are
+given under Top registers.
 
 Top registers
 -------------
@@ -402,6 +403,36 @@ SPARE leaves the flag as it is.
 Revision c0 is a new stepping of all layers with the function of revision b1.
 Its ID register reads 0x4E58_0825, with 2 in [7:4], and every other register,
 port and cycle of behaviour is as in revision b1.
+
+Every revision answers a register access a fixed number of aclk cycles after
+its handshake. The count runs from the rising edge of aclk at which the
+request is taken (for a write, the later of its address and its data) to the
+first rising edge at which RVALID or BVALID is high. The core serves the
+access before its response is offered, so a count that the access clears
+keeps every event that arrives while the response waits for RREADY or BREADY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Access
+     - aclk cycles
+   * - read or write of an address outside the slice window
+     - 3
+   * - read or write in the slice window, except a LIST_CTRL write that
+       starts an operation
+     - 5
+   * - LIST_CTRL write that starts operation 1 or 2
+     - 6
+   * - LIST_CTRL write that starts operation 3
+     - 7
+   * - write with wstrb other than 4'hF, answered SLVERR
+     - 2
+
+A LIST_CTRL write with operation 0, or with a bank of LANES or above, starts
+no operation. The times hold while the core is out of reset. When a read and
+a write are taken in the same cycle, the read is served first, and the write
+is answered later than the table gives.
 
 Slice registers
 ---------------
