@@ -9,6 +9,7 @@ include tools/reset_unknowns.mk
 include tools/scan_shift.mk
 include tools/grant_check.mk
 include tools/eco.mk
+include tools/bench_cases.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
