@@ -10,6 +10,7 @@ include tools/scan_shift.mk
 include tools/grant_check.mk
 include tools/eco.mk
 include tools/bench_cases.mk
+include tools/macro_clock_check.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
