@@ -3,7 +3,8 @@ B0_SRC := $(B0_DIR)/src
 
 # the RTL patches first, then the bench's, each set in name order
 b0_patches = $(sort $(wildcard eco/rtl/*.patch)) $(sort $(wildcard eco/tb/*.patch))
-b0_sources = $(shell LC_ALL=C find rtl tb designs -type f | LC_ALL=C sort) design.json
+# revision c0's design files are not b0's sources
+b0_sources = $(shell LC_ALL=C find rtl tb designs -type f -not -name '*_c0.json' | LC_ALL=C sort) design.json
 
 # content stamp, as in the slice flow: the source tree is remade when the text or the list of the sources
 # or patches changes, not their dates

@@ -36,6 +36,19 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQNx2* DFFHQNx3* DFFHQx4* DFF
 # layout keeps to the synthesis's sizes, but may size and buffer scan flops and clock gates
 SLICE_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_SL
 
+# scripts and the files that each stage reads; a revision with scripts of its own names them here
+SLICE_SYNTH_INPUTS ?= tools/synth.tcl
+SLICE_FLOORPLAN_SCRIPT ?= flow/slice/floorplan.tcl
+SLICE_FLOORPLAN_INPUTS ?= flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/pins.tcl
+SLICE_PLACE_SCRIPT ?= flow/slice/place.tcl
+SLICE_PLACE_INPUTS ?= flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/place.tcl flow/slice/pins.tcl flow/slice/report.tcl
+SLICE_CTS_SCRIPT ?= flow/slice/cts.tcl
+SLICE_CTS_INPUTS ?= flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/cts.tcl flow/slice/report.tcl
+SLICE_ROUTE_SCRIPT ?= flow/slice/route.tcl
+SLICE_ROUTE_INPUTS ?= flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/route.tcl flow/slice/report.tcl
+SLICE_FINAL_SCRIPT ?= flow/slice/finish.tcl
+SLICE_FINAL_INPUTS ?= flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/finish.tcl flow/slice/report.tcl
+
 # content stamps: a stage reruns when the text of its inputs or settings changes, not their dates
 # a stamp is rewritten only when its text differs, by a run that needs the stage, and through a file of
 # its own, so that two runs side by side can't leave a half-written one
@@ -43,22 +56,22 @@ slice_stamp = +@mkdir -p $(@D) && { cat $(1); echo '$(2)'; } | sha1sum > $@.$$$$
   { cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv -f $@.$$$$ $@; }
 
 $(SLICE_DIR)/synth/inputs.sha: FORCE
-	$(call slice_stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_RTL) $(SLICE_VT) $(SLICE_DONT_USE) rst_n $(PLATFORM_DIR))
+	$(call slice_stamp,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_SYNTH_INPUTS),$(SLICE_RTL) $(SLICE_VT) $(SLICE_DONT_USE) rst_n $(PLATFORM_DIR))
 
 $(SLICE_DIR)/floorplan/inputs.sha: FORCE
-	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/floorplan.tcl flow/slice/pdn.tcl flow/slice/pins.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call slice_stamp,$(SLICE_FLOORPLAN_INPUTS) $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(SLICE_DIR)/place/inputs.sha: FORCE
-	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/place.tcl flow/slice/pins.tcl flow/slice/report.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call slice_stamp,$(SLICE_PLACE_INPUTS) $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(SLICE_DIR)/cts/inputs.sha: FORCE
-	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/cts.tcl flow/slice/report.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call slice_stamp,$(SLICE_CTS_INPUTS) $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(SLICE_DIR)/route/inputs.sha: FORCE
-	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/route.tcl flow/slice/report.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call slice_stamp,$(SLICE_ROUTE_INPUTS) $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(SLICE_DIR)/final/inputs.sha: FORCE
-	$(call slice_stamp,flow/slice/libraries.tcl flow/slice/settings.tcl flow/slice/finish.tcl flow/slice/report.tcl $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call slice_stamp,$(SLICE_FINAL_INPUTS) $(SLICE_SDC),$(SLICE_VT) $(SLICE_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(SLICE_DIR)/gds/inputs.sha: FORCE
 	$(call slice_stamp,scripts/stream_gds.py,$(SLICE_LEFS) $(SLICE_CELL_GDS) $(PLATFORM_DIR))
@@ -103,12 +116,12 @@ $(SLICE_DIR)/synth/done: $(SLICE_DIR)/synth/inputs.sha
 
 $(SLICE_DIR)/floorplan/floorplan.odb: $(SLICE_DIR)/floorplan/inputs.sha $(SLICE_DIR)/synth/nx_slice.v
 	$(slice_env) SLICE_STAGE_DIR=$(SLICE_DIR)/floorplan SLICE_NETLIST=$(SLICE_DIR)/synth/nx_slice.v \
-	  $(call LAYOUT,flow/slice/floorplan.tcl,power_grid clocked timed,$(SLICE_DIR)/floorplan/floorplan.log) \
+	  $(call LAYOUT,$(SLICE_FLOORPLAN_SCRIPT),power_grid clocked timed,$(SLICE_DIR)/floorplan/floorplan.log) \
 	  > /dev/null || { tail -20 $(SLICE_DIR)/floorplan/floorplan.log; exit 1; }
 
 $(SLICE_DIR)/place/placed.def: $(SLICE_DIR)/place/inputs.sha $(SLICE_DIR)/floorplan/floorplan.odb
 	$(slice_env) SLICE_STAGE_DIR=$(SLICE_DIR)/place SLICE_FLOORPLAN=$(SLICE_DIR)/floorplan/floorplan.odb \
-	  $(call LAYOUT,flow/slice/place.tcl,placement power_grid clocked timed,$(SLICE_DIR)/place/place.log) \
+	  $(call LAYOUT,$(SLICE_PLACE_SCRIPT),placement power_grid clocked timed,$(SLICE_DIR)/place/place.log) \
 	  > /dev/null || { tail -20 $(SLICE_DIR)/place/place.log; exit 1; }
 
 # the banks' only view, renamed for the fast corner of two-corner sessions
@@ -119,19 +132,19 @@ $(SLICE_DIR)/libs/%_fast.lib: $(SLICE_KIT_LIB)/%.lib
 # clock tree, then repair with the slow and fast corners loaded
 $(SLICE_DIR)/cts/cts.odb: $(SLICE_DIR)/cts/inputs.sha $(SLICE_DIR)/place/placed.def $(SLICE_FAST_MACRO_LIBS)
 	$(slice_env) SLICE_STAGE_DIR=$(SLICE_DIR)/cts SLICE_PLACED=$(SLICE_DIR)/place/placed.odb SLICE_FAST_LIBS="$(SLICE_FAST_LIBS)" \
-	  $(call LAYOUT_CORNERS,flow/slice/cts.tcl,placement power_grid clocked timed,$(SLICE_DIR)/cts/cts.log) \
+	  $(call LAYOUT_CORNERS,$(SLICE_CTS_SCRIPT),placement power_grid clocked timed,$(SLICE_DIR)/cts/cts.log) \
 	  > /dev/null || { tail -20 $(SLICE_DIR)/cts/cts.log; rm -f $@; exit 1; }
 
 # global route, repair, detailed route and fill; stops on overflow or a setup miss left at global route
 $(SLICE_DIR)/route/route.odb: $(SLICE_DIR)/route/inputs.sha $(SLICE_DIR)/cts/cts.odb
 	$(slice_env) SLICE_STAGE_DIR=$(SLICE_DIR)/route SLICE_CTS=$(SLICE_DIR)/cts/cts.odb SLICE_FAST_LIBS="$(SLICE_FAST_LIBS)" \
-	  $(call LAYOUT_CORNERS,flow/slice/route.tcl,placement power_grid routed route_violations clocked timed,$(SLICE_DIR)/route/route.log) \
+	  $(call LAYOUT_CORNERS,$(SLICE_ROUTE_SCRIPT),placement power_grid routed route_violations clocked timed,$(SLICE_DIR)/route/route.log) \
 	  > /dev/null || { tail -20 $(SLICE_DIR)/route/route.log; rm -f $@; exit 1; }
 
 # routed layout, netlist and parasitics for the parent, timed at both corners from the parasitics
 $(SLICE_DIR)/final.def: $(SLICE_DIR)/final/inputs.sha $(SLICE_DIR)/route/route.odb
 	$(slice_env) SLICE_STAGE_DIR=$(SLICE_DIR) SLICE_ROUTED=$(SLICE_DIR)/route/route.odb SLICE_FAST_LIBS="$(SLICE_FAST_LIBS)" \
-	  $(call LAYOUT_CORNERS,flow/slice/finish.tcl,placement power_grid routed clocked timed,$(SLICE_DIR)/final/finish.log) \
+	  $(call LAYOUT_CORNERS,$(SLICE_FINAL_SCRIPT),placement power_grid routed clocked timed,$(SLICE_DIR)/final/finish.log) \
 	  > /dev/null || { tail -20 $(SLICE_DIR)/final/finish.log; rm -f $@; exit 1; }
 
 $(SLICE_DIR)/place/placed.v: $(SLICE_DIR)/place/placed.def ;
@@ -175,27 +188,31 @@ slice_corner_slow := SS
 slice_corner_typical := TT
 slice_corner_fast := FF
 
+# job of the equivalence check and its template; a revision whose synthesis infers clock gates names its own
+SLICE_EQ_JOB ?= EQUIVALENCE_JOB
+SLICE_EQ_TEMPLATE ?= tools/eq_job.yaml
+
 # equivalence of the placed netlist with the RTL; scan outputs are not compared and scan_en is held low
-$(SLICE_DIR)/eq/proved: $(SLICE_DIR)/place/placed.def $(SLICE_DIR)/synth/done tools/eq_job.yaml scripts/drop_ports.py
+$(SLICE_DIR)/eq/proved: $(SLICE_DIR)/place/placed.def $(SLICE_DIR)/synth/done $(SLICE_EQ_TEMPLATE) scripts/drop_ports.py
 	rm -rf $(SLICE_DIR)/eq && mkdir -p $(SLICE_DIR)/eq/in
 	$(EQUIVALENCE_REFERENCE) --top nx_slice --lib "$(SLICE_LIBS_SS)" --remove-port scan_out \
 	  -o $(SLICE_DIR)/eq/in/reference.v --findings $(SLICE_DIR)/eq/findings.txt $(SLICE_RTL) > $(SLICE_DIR)/eq/reference.log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/eq/reference.log; exit 1; }
 	python3 scripts/drop_ports.py scan_out < $(SLICE_DIR)/place/placed.v > $(SLICE_DIR)/eq/in/netlist.v
 	cp -r $(SLICE_DIR)/synth/run/stages $(SLICE_DIR)/eq/in/stages
-	$(call EQUIVALENCE_JOB,nx_slice,$(SLICE_LIBS_SS),clk,scan_en: 0,$(SLICE_DIR)/eq/job.yaml)
+	$(call $(SLICE_EQ_JOB),nx_slice,$(SLICE_LIBS_SS),clk,scan_en: 0,$(SLICE_DIR)/eq/job.yaml)
 	cd $$(realpath $(SLICE_DIR)/eq) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	touch $@
 
 # equivalence of the routed netlist with the RTL, as for the placed one
-$(SLICE_DIR)/eq_routed/proved: $(SLICE_DIR)/final.def $(SLICE_DIR)/synth/done tools/eq_job.yaml scripts/drop_ports.py
+$(SLICE_DIR)/eq_routed/proved: $(SLICE_DIR)/final.def $(SLICE_DIR)/synth/done $(SLICE_EQ_TEMPLATE) scripts/drop_ports.py
 	rm -rf $(SLICE_DIR)/eq_routed && mkdir -p $(SLICE_DIR)/eq_routed/in
 	$(EQUIVALENCE_REFERENCE) --top nx_slice --lib "$(SLICE_LIBS_SS)" --remove-port scan_out \
 	  -o $(SLICE_DIR)/eq_routed/in/reference.v --findings $(SLICE_DIR)/eq_routed/findings.txt $(SLICE_RTL) \
 	  > $(SLICE_DIR)/eq_routed/reference.log 2>&1 || { tail -20 $(SLICE_DIR)/eq_routed/reference.log; exit 1; }
 	python3 scripts/drop_ports.py scan_out < $(SLICE_DIR)/final.v > $(SLICE_DIR)/eq_routed/in/netlist.v
 	cp -r $(SLICE_DIR)/synth/run/stages $(SLICE_DIR)/eq_routed/in/stages
-	$(call EQUIVALENCE_JOB,nx_slice,$(SLICE_LIBS_SS),clk,scan_en: 0,$(SLICE_DIR)/eq_routed/job.yaml)
+	$(call $(SLICE_EQ_JOB),nx_slice,$(SLICE_LIBS_SS),clk,scan_en: 0,$(SLICE_DIR)/eq_routed/job.yaml)
 	cd $$(realpath $(SLICE_DIR)/eq_routed) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	touch $@
 

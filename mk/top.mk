@@ -34,9 +34,14 @@ TOP_NETLIST := $(TOP_DIR)/nx_exchange.v
 TOP_STAGE_DIR := $(TOP_DIR)
 export TOP_LEFS TOP_LIBS TOP_SDC TOP_SHIFT_SDC TOP_NETLIST TOP_STAGE_DIR
 
+# a stage's script, flow/top/STAGE.tcl unless a revision names its own in TOP_SCRIPT_STAGE
+top_script = $(or $(TOP_SCRIPT_$(1)),flow/top/$(1).tcl)
+TOP_FLOORPLAN_INPUTS ?= flow/top/libraries.tcl flow/top/settings.tcl flow/top/floorplan.tcl
+TOP_PLACE_INPUTS ?= flow/top/libraries.tcl flow/top/place.tcl flow/top/reports.tcl
+
 # stages from the clock tree on time the fast corner too
 top_layout = TOP_DONT_USE="$(TOP_LAYOUT_DONT_USE)" \
-  $(if $(filter cts route final,$(1)),TOP_FAST_LIBS="$(TOP_FAST_LIBS)" $(call LAYOUT_TOP_CORNERS,flow/top/$(1).tcl,$(2),$(TOP_DIR)/$(1).log),$(call LAYOUT,flow/top/$(1).tcl,$(2),$(TOP_DIR)/$(1).log)) \
+  $(if $(filter cts route final,$(1)),TOP_FAST_LIBS="$(TOP_FAST_LIBS)" $(call LAYOUT_TOP_CORNERS,$(call top_script,$(1)),$(2),$(TOP_DIR)/$(1).log),$(call LAYOUT,$(call top_script,$(1)),$(2),$(TOP_DIR)/$(1).log)) \
   > /dev/null || { tail -20 $(TOP_DIR)/$(1).log; exit 1; }
 
 # content stamps, as in the slice flow: a stage reruns when the text of its inputs or settings changes;
@@ -48,7 +53,7 @@ $(TOP_DIR)/stamps/synth.sha: FORCE $(SLICE_SLOW_LIB)
 	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_SLOW_LIB),$(TOP_RTL) $(TOP_VTS) $(TOP_DONT_USE) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/floorplan.sha: FORCE $(SLICE_LEF)
-	$(call top_stamp,flow/top/libraries.tcl flow/top/settings.tcl flow/top/floorplan.tcl $(TOP_SDC) $(SLICE_LEF),$(TOP_VTS) $(PLATFORM_DIR))
+	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS) $(TOP_SDC) $(SLICE_LEF),$(TOP_VTS) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/pdn.sha: FORCE
 	$(call top_stamp,flow/top/libraries.tcl flow/top/settings.tcl flow/top/pdn.tcl,$(PLATFORM_DIR))
@@ -57,7 +62,7 @@ $(TOP_DIR)/stamps/scan.sha: FORCE
 	$(call top_stamp,flow/top/libraries.tcl flow/top/scan.tcl $(TOP_SDC),$(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/place.sha: FORCE
-	$(call top_stamp,flow/top/libraries.tcl flow/top/place.tcl flow/top/reports.tcl $(TOP_SDC),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call top_stamp,$(TOP_PLACE_INPUTS) $(TOP_SDC),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/cts.sha: FORCE $(SLICE_FAST_LIB)
 	$(call top_stamp,flow/top/libraries.tcl flow/top/settings.tcl flow/top/cts.tcl flow/top/clocks.tcl flow/top/reports.tcl $(TOP_SDC) $(SLICE_FAST_LIB) $(SLICE_PORT_CLOCK),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
