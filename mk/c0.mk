@@ -153,3 +153,42 @@ c0-pins-check-case: c0-slice-final $(C0_A0_PINS)/nx_slice.def
 	! $(call c0_same_pins,$(C0_SLICE_DIR)/final.def,$(C0_DIR)/cases/a0_pins_moved.def,$(C0_DIR)/cases/pins.diff)
 	grep -c '^[<>].*FIXED' $(C0_DIR)/cases/pins.diff | grep -qx 2
 	@echo "c0 pins: the check refuses a moved reg_valid pin"
+
+# c0's RTL and bench in one tree, as the grant and dispatch checks and their cases read a design's sources
+C0_GRANT_ROOT := $(C0_DIR)/grant_root
+
+$(C0_GRANT_ROOT)/done: $(C0_SRC)/done $(shell find c0/rtl -type f) designs/nx_exchange_c0.json
+	rm -rf $(C0_GRANT_ROOT) && mkdir -p $(C0_GRANT_ROOT)
+	cp -r c0/rtl $(C0_GRANT_ROOT)/rtl && cp -r rtl/macros $(C0_GRANT_ROOT)/rtl/
+	cp -r $(C0_SRC)/tb $(C0_GRANT_ROOT)/tb
+	sed -e 's|"c0/rtl/|"rtl/|' -e 's|"$(C0_SRC)/tb/|"tb/|' designs/nx_exchange_c0.json > $(C0_GRANT_ROOT)/design.json
+	touch $@
+
+.PHONY: c0-grant-check
+c0-grant-check: $(C0_GRANT_ROOT)/done
+	$(MAKE) grant-check grant-check-cases GRANT_DESIGN=designs/nx_exchange_c0.json GRANT_ROOT=$(C0_GRANT_ROOT) GRANT_NAME=c0 \
+	  GRANT_CASES="grant_b0_three_losses:test=priority+seed=1 grant_b0_tie_order:test=workload+seed=1 \
+	  dispatch_advance_inverted:test=workload+seed=1 dispatch_lowest_first:test=workload+seed=1 \
+	  dispatch_model_lane_order:test=workload+seed=1 dispatch_model_not_on_way:test=workload+seed=1"
+
+# constraints and taps before routing, at both levels
+.PHONY: c0-slice-early c0-top-early
+c0-slice-early: c0-slice-place
+	signoff run signoff/nx_slice_c0.toml --early $(C0_SLICE_DIR)/place/placed.def --out $(BUILD)/signoff_early_slice_c0
+
+c0-top-early: c0-top-place
+	signoff run signoff/nx_exchange_c0.toml --early $(C0_TOP_DIR)/placed.def --out $(BUILD)/signoff_early_top_c0
+
+# pictures of the routed levels
+.PHONY: c0-pictures
+c0-pictures: runs/nx_slice_c0_routed.png runs/nx_exchange_c0_routed.png
+
+runs/nx_slice_c0_routed.png: $(C0_SLICE_DIR)/final.def flow/slice/routed_picture.tcl
+	$(slice_env) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/slice/routed_picture.tcl > $(C0_SLICE_DIR)/routed_picture.log 2>&1 \
+	  || { tail -20 $(C0_SLICE_DIR)/routed_picture.log; exit 1; }
+
+runs/nx_exchange_c0_routed.png: $(C0_TOP_DIR)/final.def flow/top/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(C0_TOP_DIR)/routed_picture.log 2>&1
+	test -s $@

@@ -3,15 +3,15 @@ CI_OUT := $(BUILD)/signoff/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test test-function test-grants test-b0-function test-b1-function test-b1-register-mutants test-reset-unknowns \
-  test-slice-flow test-top-flow test-own-checks test-setup
+  test-slice-flow test-top-flow test-own-checks test-setup test-c0-function test-c0-checks test-c0-unit-mutants test-c0-flow
 
 TEST_PARTS := test-function test-grants test-b0-function test-b1-function test-b1-register-mutants test-reset-unknowns \
-  test-slice-flow test-top-flow test-own-checks
+  test-slice-flow test-top-flow test-own-checks test-c0-function test-c0-checks test-c0-unit-mutants test-c0-flow
 
 # the parts in lanes that share no build folder, for .ci/run to run side by side once test-setup has built the
 # patched sources that several lanes read; a lane's parts run in its order, each after the one before
-TEST_LANES := test-function,test-grants+test-b0-function,test-b1-function,test-b1-register-mutants,\
-  test-reset-unknowns+test-slice-flow+test-top-flow+test-own-checks
+TEST_LANES := test-function,test-grants+test-b0-function,test-b1-function,test-b1-register-mutants+test-c0-unit-mutants,\
+  test-reset-unknowns+test-slice-flow+test-top-flow+test-c0-flow,test-c0-function,test-c0-checks+test-own-checks
 
 test: $(TEST_PARTS)
 
@@ -21,7 +21,7 @@ test-parts:
 test-lanes:
 	@echo $(TEST_LANES)
 
-test-setup: b0-src b1-src
+test-setup: b0-src b1-src c0-src
 
 test-function:
 	signoff run signoff/nx_exchange.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
@@ -54,3 +54,20 @@ test-top-flow: top-place top-check top-check-case top-early
 
 # the own target, IR, and macro and grid checks, each on its bad inputs
 test-own-checks: targets-cases ir-cases macros-grid-cases
+
+# revision c0's bench, mutants and coverage
+test-c0-function: c0-src
+	signoff run signoff/nx_exchange_c0.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/c0_function
+
+# c0's grant, dispatch and macro clock checks with their bad cases, and b1's bench cases, which c0's bench shares
+test-c0-checks: c0-src
+	$(MAKE) c0-grant-check macro-clock-check macro-clock-check-cases b1-bench-cases
+
+# the mutants drawn on the units that c0 changes, at the top and in the slice
+test-c0-unit-mutants: c0-src
+	signoff run signoff/nx_exchange_c0_units.toml --only mutants --out $(CI_OUT)/c0_unit_mutants
+	signoff run signoff/nx_slice_c0_units.toml --only mutants --out $(CI_OUT)/c0_slice_unit_mutants
+
+# c0 to placement at both levels, on a0's pins, with the slice's equivalence, floorplan and early checks
+test-c0-flow: slice-final top-final
+	$(MAKE) c0-slice-place c0-eq-slice c0-check-slice-floorplan c0-slice-early c0-top-place c0-top-early
