@@ -192,3 +192,23 @@ runs/nx_exchange_c0_routed.png: $(C0_TOP_DIR)/final.def flow/top/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=900 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/top/picture.tcl > $(C0_TOP_DIR)/routed_picture.log 2>&1
 	test -s $@
+
+# c0 keeps a0's macros and grid at both levels
+.PHONY: c0-macros-grid
+c0-macros-grid:
+	@mkdir -p $(FROZEN_DIR)
+	@status=0; \
+	  $(call frozen_compare,$(FROZEN_A0_SLICE),$(C0_SLICE_DIR)/final.def,$(FROZEN_SLICE_MACROS),c0_slice,the c0 slice flow) || status=1; \
+	  $(call frozen_compare,$(FROZEN_A0_TOP),$(C0_TOP_DIR)/final.def,$(FROZEN_TOP_MACROS),c0_top,the c0 top flow) || status=1; \
+	  exit $$status
+
+# the top's own drop with the c0 slices' current drawn at their feed points, and the split against both limits
+.PHONY: c0-ir-top c0-ir-check
+C0_IR = IR_DIR=$(BUILD)/ir_split_c0 IR_TOP_DEF=$(C0_TOP_DIR)/final.def IR_SLICE_LEF=$(C0_SLICE_DIR)/views/nx_slice.lef \
+  IR_SLICE_RUN=$(BUILD)/signoff/nx_slice_c0 IR_TOP_RUN=$(BUILD)/signoff/nx_exchange_c0
+
+c0-ir-top:
+	$(MAKE) ir-top $(C0_IR)
+
+c0-ir-check:
+	$(MAKE) ir-check $(C0_IR)

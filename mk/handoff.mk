@@ -3,13 +3,15 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
 # routed databases of each level and revision, and the slice views that its flow writes beside them;
-# revision b1 changes the top alone, in metal, so its slices are the b0 slices
+# revision b1 changes the top alone, in metal, so its slices are the b0 slices; c0 is built anew
 handoff_slice_a0 := $(BUILD)/nx_slice
 handoff_slice_b0 := $(BUILD)/b0/nx_slice
 handoff_slice_b1 := $(BUILD)/b0/nx_slice
 handoff_top_a0 := $(BUILD)/nx_exchange
 handoff_top_b0 := $(BUILD)/b0/nx_exchange
 handoff_top_b1 := $(BUILD)/b1/nx_exchange
+handoff_slice_c0 := $(BUILD)/c0/nx_slice
+handoff_top_c0 := $(BUILD)/c0/nx_exchange
 handoff_slice := $(handoff_slice_$(REV))
 handoff_top := $(handoff_top_$(REV))
 HANDOFF_SLICE_VIEWS ?= $(handoff_slice)/views
@@ -18,6 +20,7 @@ HANDOFF_SLICE_VIEWS ?= $(handoff_slice)/views
 handoff_writer_a0 := make slice-gds slice-views top-gds
 handoff_writer_b0 := make b0-slice b0-top
 handoff_writer_b1 := make b0-slice b0-top b1-top
+handoff_writer_c0 := make c0
 
 handoff_out := $(HANDOFF_DIR)/$(REV)
 handoff_work := $(HANDOFF_DIR)/work/$(REV)
@@ -53,7 +56,7 @@ handoff: $(handoff_out)/nx_slice/MANIFEST $(handoff_out)/nx_exchange/MANIFEST
 # the hand-off packs what the flows have written and never reruns a flow stage, so its inputs are no
 # prerequisites; a stamp of their names, sizes and dates stands in for them
 $(handoff_work)/inputs.sha: FORCE
-	@case "$(REV)" in a0|b0|b1) ;; *) echo "handoff: REV must be a0, b0 or b1, not '$(REV)'"; exit 1;; esac
+	@case "$(REV)" in a0|b0|b1|c0) ;; *) echo "handoff: REV must be a0, b0, b1 or c0, not '$(REV)'"; exit 1;; esac
 	@missing=0; for file in $(handoff_inputs); do \
 	  test -s $$file || { echo "handoff: $(REV) has no $$file"; missing=1; }; \
 	done; \

@@ -1,15 +1,16 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 
-# the three revisions of every level from the RTL to GDS, the sign-off command on each, then the own checks and
+# the four revisions of every level from the RTL to GDS, the sign-off command on each, then the own checks and
 # the hand-off views; a failing step is recorded and the rest still run, and the target fails at the end
 .PHONY: signoff signoff-slice signoff-top signoff-own signoff-b0-slice signoff-b0-top signoff-b0-own signoff-b1-top \
-  signoff-b1-own signoff-handoff signoff-summary
+  signoff-b1-own signoff-c0-slice signoff-c0-top signoff-c0-own signoff-handoff signoff-summary
 
 SIGNOFF_STEPS := slice_build slice_signoff top_build top_signoff targets ir-top ir-check flat-timing flat-clocks \
   scan-shift b0_slice_build b0_slice_signoff b0_top_build b0_top_signoff b0_flat-timing b0_flat-clocks b0_scan-shift \
   b0_eq b0_macros-grid b1_top_build b1_top_signoff b1_flat-timing b1_flat-clocks b1_scan-shift b1_eq b1_macros-grid \
-  handoff_a0 handoff_b0 handoff_b1
+  layout-digests c0_slice_build c0_slice_signoff c0_top_build c0_top_signoff c0_flat-timing c0_flat-clocks c0_scan-shift \
+  c0_eq c0_rtl-eq c0_ir-top c0_ir-check c0_macros-grid c0_pins handoff_a0 handoff_b0 handoff_b1 handoff_c0
 
 # a step's make target or command, its log and its status file
 signoff_step = { $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1)
@@ -79,10 +80,40 @@ signoff-b1-own: signoff-b1-top
 	$(call signoff_step,b1_eq,$(MAKE) eq-b1)
 	$(call signoff_step,b1_macros-grid,$(MAKE) macros-grid-b1)
 
-signoff-handoff: signoff-b1-own
+# the a0, b0 and b1 layouts and netlists against run r20's, then revision c0 from its own RTL on a0's pins, with
+# its own checks; C0_RECORD as B0_RECORD
+C0_RECORD ?=
+signoff-c0-slice: signoff-b1-own
+	$(call signoff_step,layout-digests,$(MAKE) layout-digests)
+	$(call signoff_step,c0_slice_build,$(MAKE) c0-src c0-slice-gds c0-slice-views c0-pictures)
+	$(call signoff_step,c0_slice_signoff,signoff run signoff/nx_slice_c0.toml --out $(SIGNOFF_DIR)/nx_slice_c0 $(SIGNOFF_FLAGS) $(C0_RECORD)); tail -3 $(SIGNOFF_STATUS)/c0_slice_signoff.log
+
+signoff-c0-top: signoff-c0-slice
+	$(call signoff_step,c0_top_build,$(MAKE) c0-top-gds c0-pictures)
+	$(call signoff_step,c0_top_signoff,signoff run signoff/nx_exchange_c0.toml --out $(SIGNOFF_DIR)/nx_exchange_c0 $(SIGNOFF_FLAGS) $(C0_RECORD)); tail -3 $(SIGNOFF_STATUS)/c0_top_signoff.log
+
+C0_SIGNOFF_FLAT = FLAT_DIR=$(BUILD)/flat_c0 FLAT_SLICE_NETLIST=$(SIGNOFF_DIR)/nx_slice_c0/layout/final.v \
+  FLAT_SLICE_SPEF_SS=$(SIGNOFF_DIR)/nx_slice_c0/parasitics/SS.spef FLAT_SLICE_SPEF_FF=$(SIGNOFF_DIR)/nx_slice_c0/parasitics/FF.spef \
+  FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/nx_exchange_c0/layout/final.v FLAT_TOP_SPEF_SS=$(SIGNOFF_DIR)/nx_exchange_c0/parasitics/SS.spef \
+  FLAT_TOP_SPEF_FF=$(SIGNOFF_DIR)/nx_exchange_c0/parasitics/FF.spef
+
+signoff-c0-own: signoff-c0-top
+	for check in flat-timing flat-clocks; do \
+	  $(call signoff_step,c0_$$check,$(MAKE) $$check $(C0_SIGNOFF_FLAT)); \
+	done
+	$(call signoff_step,c0_scan-shift,$(MAKE) c0-scan-shift)
+	$(call signoff_step,c0_eq,$(MAKE) c0-eq-slice-routed)
+	$(call signoff_step,c0_rtl-eq,$(MAKE) c0-rtl-eq)
+	$(call signoff_step,c0_ir-top,$(MAKE) c0-ir-top)
+	$(call signoff_step,c0_ir-check,$(MAKE) c0-ir-check)
+	$(call signoff_step,c0_macros-grid,$(MAKE) c0-macros-grid)
+	$(call signoff_step,c0_pins,$(MAKE) c0-pins-check)
+
+signoff-handoff: signoff-c0-own
 	$(call signoff_step,handoff_a0,$(MAKE) handoff REV=a0)
 	$(call signoff_step,handoff_b0,$(MAKE) handoff REV=b0)
 	$(call signoff_step,handoff_b1,$(MAKE) handoff REV=b1)
+	$(call signoff_step,handoff_c0,$(MAKE) handoff REV=c0)
 
 signoff-summary: signoff-handoff
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

@@ -58,6 +58,24 @@ nx_exchange_b1,setup_slack_ns,0.010095
 nx_exchange_b1,synth_cells,10530
 nx_exchange_b1,timed_endpoints,30088
 nx_exchange_b1,wire_length_um,372803
+nx_exchange_c0,bench_barrier_latency_cycles,8
+nx_exchange_c0,bench_record_latency_cycles,11
+nx_exchange_c0,bench_sustained_permille,776
+nx_exchange_c0,bench_window_end_ns,7573
+nx_exchange_c0,bench_window_start_ns,5795
+nx_exchange_c0,cell_area_um2,3727.11
+nx_exchange_c0,core_area_um2,160316
+nx_exchange_c0,die_area_um2,160324
+nx_exchange_c0,excepted_endpoints,10
+nx_exchange_c0,exceptions,6
+nx_exchange_c0,hold_slack_ns,0.005373
+nx_exchange_c0,max_delays_ns,0.889
+nx_exchange_c0,period_ns,0.889
+nx_exchange_c0,power_mw,367.028
+nx_exchange_c0,setup_slack_ns,0.004764
+nx_exchange_c0,synth_cells,10483
+nx_exchange_c0,timed_endpoints,30089
+nx_exchange_c0,wire_length_um,370244
 nx_slice,bench_barrier_latency_cycles,8
 nx_slice,bench_record_latency_cycles,11
 nx_slice,bench_sustained_permille,778
@@ -97,3 +115,21 @@ nx_slice_b0,slice_aspect_error_um,0
 nx_slice_b0,synth_cells,14296
 nx_slice_b0,timed_endpoints,18752
 nx_slice_b0,wire_length_um,248841
+nx_slice_c0,bench_barrier_latency_cycles,8
+nx_slice_c0,bench_record_latency_cycles,11
+nx_slice_c0,bench_sustained_permille,776
+nx_slice_c0,bench_window_end_ns,7573
+nx_slice_c0,bench_window_start_ns,5795
+nx_slice_c0,cell_area_um2,2804.62
+nx_slice_c0,core_area_um2,16558.4
+nx_slice_c0,die_area_um2,16558.4
+nx_slice_c0,excepted_endpoints,0
+nx_slice_c0,exceptions,2
+nx_slice_c0,hold_slack_ns,0.010021
+nx_slice_c0,period_ns,0.889
+nx_slice_c0,power_mw,44.2909
+nx_slice_c0,setup_slack_ns,0.100885
+nx_slice_c0,slice_aspect_error_um,0
+nx_slice_c0,synth_cells,13987
+nx_slice_c0,timed_endpoints,18836
+nx_slice_c0,wire_length_um,249547
