@@ -212,3 +212,9 @@ c0-ir-top:
 
 c0-ir-check:
 	$(MAKE) ir-check $(C0_IR)
+
+# channels between slices and the SLVT share of c0's layouts
+.PHONY: c0-targets
+c0-targets:
+	$(MAKE) targets TARGETS_DIR=$(C0_DIR)/targets TARGETS_SLICE_DEF=$(C0_SLICE_DIR)/final.def \
+	  TARGETS_SLICE_LEF=$(C0_SLICE_DIR)/views/nx_slice.lef TARGETS_TOP_DEF=$(C0_TOP_DIR)/final.def
