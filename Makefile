@@ -11,6 +11,7 @@ include tools/grant_check.mk
 include tools/eco.mk
 include tools/bench_cases.mk
 include tools/macro_clock_check.mk
+include tools/c0_rtl_eq.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
