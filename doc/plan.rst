@@ -959,6 +959,121 @@ spare mix that would have served. b1 is signed off with the same limits, with
 the base layers, ports, pins, pin order, outline and clock tree of the b0 top
 frozen, and with no cell added or moved.
 
+Revision c0
+===========
+
+Revision c0 is an all-layer stepping of both levels, built from RTL. Its
+sources carry revision b1's function (ECO 1, ECO 2 and the saturation flag),
+and ID reads revision 2 in [7:4] (0x4E58_0825), which is the one difference
+from b1 at the ports. The outline, the pins and their order, the macros'
+count and sizes, the clocks, the modes, the port budgets and the grid plan
+are those of a0. Revisions a0, b0 and b1 stay buildable from the same
+sources with unchanged layouts. The aim of c0 is power on the sustained
+workload, at b0's delivery rate, so that no power is saved by delivering
+less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b0 (run r17)
+     - c0 goal
+   * - slice power
+     - 69.16 mW
+     - at most 51.8 mW
+   * - block power, eight slices and the top's own logic
+     - 565.8 mW
+     - at most 427.0 mW
+   * - sustained_permille
+     - 776
+     - at least 776
+
+The slice goal is three quarters of b0's. The block goal is eight slice
+goals plus the top's own logic at b0's 12.5 mW, which c0 does not change.
+
+Where the power goes
+--------------------
+
+The power of a b0 slice on the sustained workload (run r23) is nearly all in
+its SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - the specification's macro power, 2.0 mW a list bank and 1.6 mW a
+       bucket bank
+     - 16.4
+   * - the 13 macro clock pins, clocked in every cycle, and the signal pins
+     - 39.4
+   * - macro leakage and output switching
+     - 1.3
+   * - clock tree and clock gates
+     - 3.1
+   * - flops
+     - 5.3
+   * - logic and layout buffers
+     - 3.6
+
+The specification's macro power and the leakage are fixed by the macro
+count. Each macro clock pin takes 1.345 pJ on each edge whether or not the
+bank is accessed, or 3.03 mW at 1.125 GHz, while the banks are accessed far
+less often. In slice 0 a list bank is selected in 80.6% of cycles on
+average, a bucket bank's read port in 11.7% and its write port in 14.1%, and
+no list access comes from the registers during the workload. Cell leakage is
+0.02 mW, so the threshold mix of the logic does not matter for power.
+
+Power levers
+------------
+
+Each clock gate is the kit's integrated gate behind the wrapper
+nx_macro_clock_gate for a macro pin and nx_clock_gate elsewhere, opened in
+shift mode by scan_en. A gated macro port sees an edge only with its enable
+high. The macro models hold their read data and contents on an edge with the
+enable low, so the function is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Lever
+     - Enable
+     - Expected saving a slice
+   * - bucket bank clocks
+     - rclk by the read enable and wclk by the write enable, each through
+       its own gate at the macro
+     - 21.1 mW
+   * - list bank clocks
+     - a lane walking on the bank or the register port's list request, both
+       registers, so the bank arbitration loop is not lengthened; the bank's
+       select still chooses the access
+     - 2.9 mW
+   * - register clocks
+     - gates that synthesis infers on enabled register banks off the bank
+       arbitration loop (the slice registers' list and data registers, the
+       bucket pointers); the lane walk state, the round-robin pointers and
+       ECO 1's loss history keep their multiplexers
+     - 0.5 mW, or 0.3 mW where the bucket pointers (six and seven bits a
+       cluster) keep their multiplexers
+   * - bank clock buffers
+     - where a macro gate keeps a bank buffer after it for the 25 fF pin,
+       the buffer switches only with the gate
+     - 0.1 mW
+
+The list enable covers every select, because a lane is granted only the bank
+that it walks on and a register access always holds its list request. An
+enable of any lane walking in the slice would be high in every cycle of the
+workload and save nothing. Together the levers bring a slice to about
+45 mW and the block to about 370 mW. The bucket gates alone reach 48.1 mW,
+so they carry the goal. These savings rest on typical-only macro data and on
+b0's activity, and c0's own sign-off run replaces them.
+
+c0's RTL is proved equal to b1's by the equivalence checker, with the ID
+value as the one allowed difference. The slice is proved with the macro
+models, whose contents lie behind the gated clocks, a bucket bank with its
+model on its own, and the top with the slice as a black box.
+
 Verification
 ============
 

@@ -347,6 +347,18 @@ trees and the parasitics are extracted from the routed layout.
      - n/a
      - n/a
 
+   * - r23
+     - ddada53
+     - slice b0, top b0
+     - power breakdown of the r17 sign-off runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
 outline), r06 (whole sign-off run of the slice), r07 (routed top and its whole
@@ -356,5 +368,5 @@ clean checkout), r10 (the top's drop as the sign-off command draws it), r11
 revision a0), r13 (release 1.0, make signoff from a clean checkout), r14
 (sign-off of revision b0), r15 (both revisions under sign-off command 1.6d,
 and the last surviving mutants), r16 (DRC windows of four further seeds), r17 (revision b0 with its spare cells, and the b0 slice's DRC
-seeds), r18 (revision b1, the metal-only change), r19 (the release bars on the b0 and b1 layouts), r20 (release 1.1, make signoff from a clean checkout, and the drop row run again), r21 (proofs of the register bus's survivors in b1's register-file draw), r22 (DRC windows of further seeds on the b0 and b1 tops). ``runs/signoff.csv`` holds
+seeds), r18 (revision b1, the metal-only change), r19 (the release bars on the b0 and b1 layouts), r20 (release 1.1, make signoff from a clean checkout, and the drop row run again), r21 (proofs of the register bus's survivors in b1's register-file draw), r22 (DRC windows of further seeds on the b0 and b1 tops), r23 (where revision b0's power goes, and the savings expected of revision c0). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.
