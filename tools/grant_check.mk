@@ -57,11 +57,12 @@ grant-check: grant-check-cells
 	done < $$dir/runs.txt; \
 	test $$failed = 0
 
-# each case in a copy of the sources, where the run must fail with an error of its check
+# each case in a copy of the sources, where the run must fail with an error of its check; each revision's cases
+# have a folder of their own, since the revisions' checks may run side by side
 grant-check-cases: grant-check-cells
 	@failed=0; \
 	for case in $(GRANT_CASES); do \
-	  name=$${case%%:*}; run=$$(echo "+$${case#*:}" | sed 's/+/ +/g'); dir=$(GRANT_CHECK_DIR)/cases/$$name; \
+	  name=$${case%%:*}; run=$$(echo "+$${case#*:}" | sed 's/+/ +/g'); dir=$(GRANT_CHECK_DIR)/cases/$(GRANT_NAME)/$$name; \
 	  check=u_$${name%%_*}_check; \
 	  rm -rf $$dir; mkdir -p $$dir/src; cp -r $(GRANT_ROOT)/rtl $(GRANT_ROOT)/tb $(GRANT_ROOT)/design.json $$dir/src/; \
 	  test -f $$dir/src/tb/nx_dispatch_check.sv || cp tb/nx_dispatch_check.sv $$dir/src/tb/; \
