@@ -12,7 +12,8 @@ the clock report (run r08); where a check still misses, the row says so.
 Rows R18 to R30 come from a review of the revised clock plan for the port
 registers of both levels (*Mooneye-NX net exchange*, section Clock tree and
 power grid), worked from the requirements and the plan alone; the fix column
-gives what was built, and runs r11 and r12 measure it.
+gives what was built, and runs r11 and r12 measure it. Rows R31 to R36 come from
+a review of the plan's section Revision c0 before that work began.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +319,61 @@ gives what was built, and runs r11 and r12 measure it.
      - The integration notes give the mean, earliest and latest port-register
        arrival for clk and aclk at SS and FF.
      - integration notes, Clocks (r12)
+   * - R31
+     - The bench reads ID at the start of every run and compares it with
+       b1's value, so a c0 that tells itself apart by ID fails every run of
+       b1's bench, and a proof of c0's RTL against b1's differs on ID's read
+       data.
+     - serious
+     - c0's bench is b1's bench with one patch that changes only the
+       expected ID. The proof of c0 against b1 edits only the reference's ID
+       revision, and states that edit.
+     - every c0 bench run; the proof of c0's RTL against b1's (r25)
+   * - R32
+     - The bench may hold twelve runs, and b1's has twelve, so a further run
+       for the late-acknowledge survivor would fail the design check of b1
+       and of c0.
+     - serious
+     - The late-ready cases go into the spare and errors runs, and the
+       response-time check into the bench's access tasks.
+     - b1 design and bench checks, the register file's draws again (r24)
+   * - R33
+     - A list bank gate opened only for walking lanes stays shut for a
+       register access, which takes the bank with no lane walking, so lists
+       written while the lanes are idle are lost and a raw read returns the
+       last word.
+     - serious
+     - The list gate's enable is a lane walking on the bank or the register
+       port's list request, both registers known a cycle ahead.
+     - list runs of the c0 bench; the macro clock check and its case without
+       the register request (r25)
+   * - R34
+     - a0's tree hangs each bank's clock pins on a strong buffer off an
+       ungated leaf. A small gate driving a 25 fF macro pin gives about
+       250 ps of transition at SS, over the macro's 227 ps limit, and editing
+       the shared scripts for the gates would change a0's databases.
+     - serious
+     - Each macro gate takes the place of a0's bank feed, with the bank
+       buffer after it, in c0's own clock-tree, synthesis and constraint
+       settings, and make signoff compares a0, b0 and b1 with run r20.
+     - c0's slew and clock checks (r26); the layout comparison with r20
+   * - R35
+     - With gated macro clocks power follows the access rate, so a c0 that
+       delivers 625 per mille instead of 776 would count about 3 mW of lost
+       list reads as saving. The block goal is 75.5% of b0's, not 75%.
+     - serious
+     - The c0 goals keep the sustained rate at b0's 776 per mille, and the
+       block goal is eight slice goals plus the top's own b0 power.
+     - the goals of c0's sign-off runs (r26)
+   * - R36
+     - Gates that synthesis infers on the lane walk registers and round-robin
+       pointers would take the bank loop's slack, since a gate's clock
+       arrives a gate delay ahead of its flops.
+     - minor
+     - c0's synthesis infers no gate on the bank loop's registers, which keep
+       their multiplexers.
+     - paths into gates reported as their own group; ECO room on the bank
+       loop (r26)
 
 The same review worked these cases through the clock plan and found it right:
 
