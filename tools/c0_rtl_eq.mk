@@ -24,7 +24,7 @@ c0_eq_env = C0_EQ_DIR=$(C0_EQ_DIR) C0_EQ_SOURCES=$(C0_EQ_SOURCES) C0_EQ_B1_SOURC
 
 c0_eq_word = $(word $(2),$(subst :, ,$(1)))
 
-.PHONY: c0-rtl-eq c0-rtl-eq-slice c0-rtl-eq-bank c0-rtl-eq-top c0-rtl-eq-cases
+.PHONY: c0-rtl-eq c0-rtl-eq-slice c0-rtl-eq-bank c0-rtl-eq-top c0-rtl-eq-cases c0-rtl-eq-mutants
 
 c0-rtl-eq: c0-rtl-eq-slice c0-rtl-eq-bank c0-rtl-eq-top
 
@@ -34,6 +34,18 @@ c0-rtl-eq-slice c0-rtl-eq-bank c0-rtl-eq-top: c0-rtl-eq-%: b1-src
 c0-rtl-eq-cases: b1-src
 	@failed=0; \
 	$(foreach case,$(C0_EQ_CASES),$(c0_eq_env) sh tools/c0_rtl_eq.sh $(call c0_eq_word,$(case),1) \
+	  $(call c0_eq_word,$(case),3)_$(call c0_eq_word,$(case),2) $(call c0_eq_word,$(case),2) \
+	  tests/cases/$(call c0_eq_word,$(case),3).patch "$(subst $(comma), ,$(call c0_eq_word,$(case),4))" || failed=1;) \
+	test $$failed = 0
+
+# mutants of c0's draws that the bench cannot show, each proved equal to b1 by the same proof with the mutant's
+# edit on the c0 copy, as level:side:patch:exit codes that pass it: the bucket bank's macro read enable held at 1
+# behind its gated read clock (slice units, seed 1 #10)
+C0_EQ_MUTANTS := bank:candidate:c0_mutant_read_enable_stuck:0
+
+c0-rtl-eq-mutants: b1-src
+	@failed=0; \
+	$(foreach case,$(C0_EQ_MUTANTS),$(c0_eq_env) sh tools/c0_rtl_eq.sh $(call c0_eq_word,$(case),1) \
 	  $(call c0_eq_word,$(case),3)_$(call c0_eq_word,$(case),2) $(call c0_eq_word,$(case),2) \
 	  tests/cases/$(call c0_eq_word,$(case),3).patch "$(subst $(comma), ,$(call c0_eq_word,$(case),4))" || failed=1;) \
 	test $$failed = 0

@@ -9,12 +9,16 @@ MACRO_CLOCK_NAME ?= c0
 MACRO_CLOCK_CHECK ?= tb/nx_macro_clock_check.sv
 
 # each case cuts or breaks one kind of macro gate in a copy of the RTL, and its run must fail on the
-# check of that port; the last two leave the bench passing
+# check of that port; the last three leave the bench passing. Two are mutants that survive the bench: the
+# gate's clock inverted (slice units, seed 1 #7, one write gate) and its test enable inverted (the top's
+# draw #22, one write gate), each here on every gate
 MACRO_CLOCK_CASES ?= c0_gate_enable_cut:write:test=workload+seed=1 \
   c0_read_gate_enable_cut:read:test=workload+seed=1 \
   c0_list_gate_no_register:list:test=secded+seed=1 \
+  c0_gate_clock_inverted:write:test=workload+seed=1 \
   c0_list_gate_always_open:list:test=secded+seed=1 \
-  c0_gate_without_latch:read:test=workload+seed=1
+  c0_gate_without_latch:read:test=workload+seed=1 \
+  c0_gate_test_enable_inverted:write:test=workload+seed=1
 
 # 8 slices of 4 bucket banks, with a read and a write check each, and LANES list banks a slice
 macro_clock_lanes = $$(sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(MACRO_CLOCK_RTL)/nx_pkg.sv)
