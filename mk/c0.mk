@@ -169,7 +169,9 @@ c0-grant-check: $(C0_GRANT_ROOT)/done
 	$(MAKE) grant-check grant-check-cases GRANT_DESIGN=designs/nx_exchange_c0.json GRANT_ROOT=$(C0_GRANT_ROOT) GRANT_NAME=c0 \
 	  GRANT_CASES="grant_b0_three_losses:test=priority+seed=1 grant_b0_tie_order:test=workload+seed=1 \
 	  dispatch_advance_inverted:test=workload+seed=1 dispatch_lowest_first:test=workload+seed=1 \
-	  dispatch_model_lane_order:test=workload+seed=1 dispatch_model_not_on_way:test=workload+seed=1"
+	  dispatch_model_lane_order:test=workload+seed=1 dispatch_model_not_on_way:test=workload+seed=1 \
+	  grant_c0_any_grant:test=workload+seed=1 grant_c0_pointer_always:test=workload+seed=1 \
+	  grant_c0_lost_twice_stuck:test=workload+seed=1"
 
 # constraints and taps before routing, at both levels
 .PHONY: c0-slice-early c0-top-early

@@ -131,6 +131,11 @@ sorter read_bank_stale 's/^    if (read_select != '"'"'0) begin$/    if (read_se
 sorter fill "s/^        fill\[c\] <= '0;\$/        fill[c] <= '0;\n        if (c == 5 \&\& written \&\& !read_select[c]) begin\n          fill[c] <= fill[c] + 1'b1;\n        end/" \
   "if (c == 5 && written && !read_select[c]) begin" PASS
 
+# the same for cluster 6, the bucket fill that the top's draw keeps through the core reset (top default 99),
+# as run_proofs.sh proves it for a0, b0 and b1
+sorter fill_six "s/^        fill\[c\] <= '0;\$/        fill[c] <= '0;\n        if (c == 6 \&\& written \&\& !read_select[c]) begin\n          fill[c] <= fill[c] + 1'b1;\n        end/" \
+  "if (c == 6 && written && !read_select[c]) begin" PASS
+
 # bad inputs: the same counts kept through the whole reset
 sorter fill_kept "s/^        fill\[c\] <= '0;\$/        fill[c] <= c == 5 ? fill[c] : '0;/" "fill[c] <= c == 5 ? fill[c] : '0;" FAIL
 
