@@ -171,7 +171,7 @@ c0-grant-check: $(C0_GRANT_ROOT)/done
 	  dispatch_advance_inverted:test=workload+seed=1 dispatch_lowest_first:test=workload+seed=1 \
 	  dispatch_model_lane_order:test=workload+seed=1 dispatch_model_not_on_way:test=workload+seed=1 \
 	  grant_c0_any_grant:test=workload+seed=1 grant_c0_pointer_always:test=workload+seed=1 \
-	  grant_c0_lost_twice_stuck:test=workload+seed=1"
+	  grant_c0_lost_twice_stuck:test=workload+seed=1 grant_c0_pointer_bit1_low:test=workload+seed=1"
 
 # constraints and taps before routing, at both levels
 .PHONY: c0-slice-early c0-top-early

@@ -188,4 +188,23 @@ list_read select_always 's/assign select = register_request | (|grant);/assign s
 # bad input: the read registers' gate shut for a raw read from the registers
 list_read read_gate_lane '/nx_clock_gate u_read_gate (/,/);/ s/\.enable(tag_valid | tag_register),/.enable(tag_valid),/' \
   ".enable(tag_valid)," FAIL
+# a round robin whose search has 'grant == 0' stuck at 0 in its last step (slice units, seed 2 #4): from a
+# reset the pointer is one-hot, so the lower half of the search finds every request at or above it and the
+# last step, the highest lane in the upper half, is never the first found
+round_robin() {
+  fresh $1
+  five="s/^module nx_round_robin #(\$/module nx_round_robin_NAME #(/; s/^  parameter int N = 8\$/  parameter int N = 5/"
+  copy $1 nx_round_robin nx_round_robin_design common/nx_round_robin.sv "$(echo "$five" | sed s/NAME/design/g)" "parameter int N = 5"
+  copy $1 nx_round_robin nx_round_robin_mutant common/nx_round_robin.sv "$(echo "$five" | sed s/NAME/mutant/g); $2" "$3"
+  grep -q '^module nx_round_robin_design #($' $work/$1/nx_round_robin_design.sv
+  grep -q '^module nx_round_robin_mutant #($' $work/$1/nx_round_robin_mutant.sv
+  prove $1 c0_round_robin $4
+}
+round_robin search_last "s/if (masked\[i\] \&\& grant == '0) begin/if (masked[i] \&\& (i == 9 ? 1'b0 : grant == '0)) begin/" \
+  "(i == 9 ? 1'b0 : grant == '0)" PASS
+
+# bad input: the same at the step before, the highest lane in the lower half
+round_robin search_fifth "s/if (masked\[i\] \&\& grant == '0) begin/if (masked[i] \&\& (i == 4 ? 1'b0 : grant == '0)) begin/" \
+  "(i == 4 ? 1'b0 : grant == '0)" FAIL
+
 echo "proofs c0: PASS"
