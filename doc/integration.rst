@@ -73,6 +73,43 @@ as clock tree paths.
      - 287.2
      - 274.0 to 305.4
 
+Revision c0 has trees of its own, built for its gated bank clocks with a
+skew bound of 25 ps, so its insertion is lower (flat clock report of run
+r27, on the sign-off parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - c0: registers on port paths (ps after the clock port)
+     - SS mean
+     - SS range
+     - FF mean
+     - FF range
+   * - clk, slice port registers
+     - 376.0
+     - 353.8 to 394.4
+     - 247.2
+     - 237.2 to 258.1
+   * - clk, top port registers
+     - 387.3
+     - 376.1 to 399.0
+     - 249.8
+     - 245.6 to 265.0
+   * - aclk, top port registers
+     - 400.0
+     - 399.1 to 401.0
+     - 236.6
+     - 235.2 to 238.6
+   * - clk, both levels
+     - 379.1
+     - 353.8 to 399.0
+     - 247.9
+     - 237.2 to 265.0
+
+A chip that takes c0 in place of a0, b0 or b1 sees its clock arrive about
+54 ps earlier at SS and 39 ps earlier at FF at the port registers, and must
+balance its tree for the revision it carries.
+
 The budgets are given in section Port budgets below and derived in
 *Mooneye-NX net exchange*, section Port timing.
 
@@ -302,6 +339,69 @@ nor2_1, nor2_2, inv_1 and oai21_0, and registers_b nand2_0 to nand2_2,
 nor2_0, inv_0, aoi21_0 and flop_0, which holds the saturation flag. The others
 stay tied.
 
+Revision c0 places its own spares with the cells, by the same naming, so that
+they stand where later changes of c0 would need them. Each slice group holds
+nand2_0, _1, nor2_0, _1, inv_0, aoi21_0, oai21_0, mux_0, buf_0, flop_0, _1 and
+tie_0; each top group holds nand2_0, _1, nor2_0, _1, inv_0, aoi21_0, oai21_0,
+mux_0, buf_0, xor2_0, flop_0 and tie_0. The place given is the mean of the
+group's cells in the routed layouts of run r27; no group's cells lie more
+than 10.5 um apart in x or 5.7 um in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - By
+     - Mean place (um)
+   * - nx_slice c0
+     - arbiter
+     - bank arbiters
+     - 61.20, 100.24
+   * - nx_slice c0
+     - dispatcher
+     - dispatcher
+     - 66.54, 117.74
+   * - nx_slice c0
+     - registers
+     - slice registers
+     - 39.58, 98.53
+   * - nx_exchange c0
+     - producers_north
+     - producer ports 0 to 3
+     - 424.61, 171.20
+   * - nx_exchange c0
+     - producers_south
+     - producer ports 4 to 7
+     - 423.59, 116.48
+   * - nx_exchange c0
+     - registers_a
+     - register block, read data
+     - 405.52, 151.67
+   * - nx_exchange c0
+     - registers_b
+     - register block, access sequence and skipped-step count
+     - 415.69, 149.87
+   * - nx_exchange c0
+     - barrier
+     - barrier
+     - 431.37, 148.03
+   * - nx_exchange c0
+     - allocator
+     - allocator's arbiters
+     - 435.70, 136.78
+   * - nx_exchange c0
+     - links_west
+     - crossbar links and credits of slices 0 to 3
+     - 414.23, 145.35
+   * - nx_exchange c0
+     - links_east
+     - crossbar links and credits of slices 4 to 7
+     - 429.06, 145.62
+
+The slice's six spare flops join its two scan chains, three each, and the
+top's eight join its three clk chains.
+
 Power
 =====
 
@@ -344,12 +444,41 @@ draws each slice's current at one row of nodes, and that item stands open.
 Revision b0 keeps a0's grids and feed points. The block draws 564 mW on the
 sustained workload, 552 mW of it in the eight slices (run r12).
 
+Revision c0 keeps a0's grid plan and the slices' feed points, and gates its
+macros' clocks, so a slice draws 44.3 mW on the sustained workload and the
+block 367.0 mW (runs r26 and r27), and the drop falls with the current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision c0, static drop
+     - VDD
+     - VSS
+     - How it is measured
+   * - slice
+     - 3.66 mV, 0.58%
+     - 3.39 mV, 0.54%
+     - the sign-off command on the slice (run r27)
+   * - top
+     - 2.94 mV, 0.47%
+     - 2.78 mV, 0.44%
+     - the project's own analysis (``make c0-ir-top c0-ir-check``, run r27)
+   * - sum
+     - 6.60 mV, 1.05%
+     - 6.17 mV, 0.98%
+     - against 12.6 mV, 2%
+
+The sign-off command reads 2.26% on each rail at c0's top, for the reason
+above. At c0's top two VSS straps of the spine stop 0.54 um short of each
+die edge, which the macro and grid comparison with a0 reports; the slices'
+feed points are a0's.
+
 Hand-off views
 ==============
 
 Each level, nx_slice and nx_exchange, is handed over in each revision as one
-folder of views, written by ``make handoff REV=a0``, ``REV=b0`` or ``REV=b1``
-into ``build/handoff/REV/LEVEL/``. Revision b1 changes the top alone, so its
+folder of views, written by ``make handoff REV=a0``, ``REV=b0``, ``REV=b1`` or
+``REV=c0`` into ``build/handoff/REV/LEVEL/``. Revision b1 changes the top alone, so its
 slice folder holds the b0 slice's views. The target reads the routed databases that
 the flows have written and reruns no flow stage. It fails when a database of
 the revision is missing, when a view is older than the database it is written
@@ -465,16 +594,19 @@ and at least 0 ps.
 Revision state
 --------------
 
-Revisions a0 and b0 of the slice are signed off (SIGNOFF PASS, runs r12 and
-r17), and revision b1 keeps the b0 slices. The three revisions of the top pass
-every check of the sign-off command but the static drop, which stands open for
-the reason given in section Power; revision b1 passes the frozen check of the
-b0 top's base layers, so it is made in metal alone (run r18). Flat
-timing across both levels meets setup and hold at SS and FF in both modes for
-each revision, and the port registers lie within the 30 ps window at both
-corners; the mean insertion of 434 ps at SS misses the 400 ps planned, and the
-chip's tree must allow for the figures in section Clocks. The views of the
-three revisions are built by ``make handoff``. Revision b0's differ from a0's
-only where the ECOs and the spare cells changed cells and wires, and revision
-b1's top views from b0's only in the wires of the 28 nets that b1 routes and
-the logic of the rewired spares.
+Revisions a0, b0 and c0 of the slice are signed off (SIGNOFF PASS, runs r12,
+r17, r26 and r27), and revision b1 keeps the b0 slices. The four revisions of
+the top pass every check of the sign-off command but the static drop, which
+stands open for the reason given in section Power; revision b1 passes the
+frozen check of the b0 top's base layers, so it is made in metal alone (run
+r18). Flat timing across both levels meets setup and hold at SS and FF in
+both modes for each revision, and the port registers lie within the 30 ps
+window at both corners. The mean insertion of 434 ps at SS in a0, b0 and b1
+misses the 400 ps planned, while c0's is 379.1 ps; the chip's tree must allow
+for the figures in section Clocks for the revision it carries. The views of
+the four revisions are built by ``make handoff``. Revision b0's differ from
+a0's only where the ECOs and the spare cells changed cells and wires, and
+revision b1's top views from b0's only in the wires of the 28 nets that b1
+routes and the logic of the rewired spares. Revision c0's views are those of
+new layouts with a0's outline, pins and pin order, and their timing is c0's
+own.
