@@ -358,6 +358,62 @@ trees and the parasitics are extracted from the routed layout.
      - n/a
      - n/a
      - n/a
+   * - r24
+     - 6610485
+     - top b1
+     - bench with response times and late readies; whole sign-off again
+     - as r18
+     - 0
+     - as r18
+     - 0
+     - 0
+     - as r18
+     - as r18
+   * - r25
+     - ad14a6f to 5cd5df7
+     - both, c0
+     - RTL: bench, grant, dispatch and macro clock checks, mutant draws and
+       proofs, equivalence with b1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r26
+     - 3dc0f92
+     - slice c0, top c0
+     - routed, whole sign-off (``--record``)
+     - 100.9 (slice), 4.8 (top)
+     - 0
+     - 10.0 (slice), 5.4 (top)
+     - 0
+     - 0
+     - 17,105 (slice), 26,409 (top) placed
+     - 2,804.6 (slice), 3,727.1 (top)
+   * - r27
+     - ad14a6f
+     - both, a0, b0, b1 and c0
+     - make signoff with the release bars, clean checkout
+     - as r12, r17, r18, r26
+     - 0
+     - as r12, r17, r18, r26
+     - 0
+     - 0
+     - as r12, r17, r18, r26
+     - as r12, r17, r18, r26
+   * - r28
+     - ad14a6f
+     - slice c0, top c0
+     - DRC, seeds 1 to 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
 
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
@@ -368,5 +424,5 @@ clean checkout), r10 (the top's drop as the sign-off command draws it), r11
 revision a0), r13 (release 1.0, make signoff from a clean checkout), r14
 (sign-off of revision b0), r15 (both revisions under sign-off command 1.6d,
 and the last surviving mutants), r16 (DRC windows of four further seeds), r17 (revision b0 with its spare cells, and the b0 slice's DRC
-seeds), r18 (revision b1, the metal-only change), r19 (the release bars on the b0 and b1 layouts), r20 (release 1.1, make signoff from a clean checkout, and the drop row run again), r21 (proofs of the register bus's survivors in b1's register-file draw), r22 (DRC windows of further seeds on the b0 and b1 tops), r23 (where revision b0's power goes, and the savings expected of revision c0). ``runs/signoff.csv`` holds
+seeds), r18 (revision b1, the metal-only change), r19 (the release bars on the b0 and b1 layouts), r20 (release 1.1, make signoff from a clean checkout, and the drop row run again), r21 (proofs of the register bus's survivors in b1's register-file draw), r22 (DRC windows of further seeds on the b0 and b1 tops), r23 (where revision b0's power goes, and the savings expected of revision c0), r24 (revision b1's bench with register response times and late readies), r25 (revision c0's RTL: bench, own checks, mutants and equivalence), r26 (revision c0 through layout and sign-off), r27 (release 1.2, make signoff from a clean checkout of four revisions), r28 (DRC windows of further seeds on the c0 slice and top). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.
