@@ -146,7 +146,7 @@ inputs FAIL, regbus_slice PASS and regbus_second FAIL; read_bank PASS and
 read_bank_stale FAIL). The bucket fill proof then reached its one-hour
 time-out at 17:13 with the machine's load near 40, which the script counts
 as no verdict and stops on. The remaining proofs of the same script were run
-again at 17:19 in four parts side by side, each part the script's helpers
+again at 17:19 in four parts side by side, each part the script's functions
 and its own lines, with a two-hour time-out: fill, fill_six, tail, lane,
 tag_open, read_gate_test and select_always PASS, and the bad inputs
 fill_kept, tail_kept, lane_port and read_gate_lane FAIL, each in under ten
