@@ -76,7 +76,7 @@ run of run r27, with ``--release``; it failed on ir alone, which the row marks
 open. A whole run without the release bars, started at 19:37 in the
 release clone beside four DRC seeds of run r28, was stopped by the kernel
 for memory at 19:43 (the sign-off process itself, at 6.9 GB); it gave no
-verdict and was started again at 20:53 on the idle machine. RERUN
+verdict and was started again at 20:53 on the idle machine.
 
 Own checks
 ==========
