@@ -62,6 +62,10 @@ Sign-off
      - setup +4.8 ps (SS), hold +5.4 ps (FF), power 367.03 mW (goal 427.0),
        776 per mille, drop 2.256% (VDD) and 2.258% (VSS) in the command's
        one-row model
+   * - nx_exchange_c0, with the drop row listed, without the release bars
+       (release clone of commit ad14a6f, 20:53 to 21:36)
+     - SIGNOFF OPEN, 29 checks passed, ir open
+     - the same figures
    * - nx_exchange_c0, with the drop row listed, under the release bars
        (run r27)
      - SIGNOFF FAIL, 29 checks passed, ir failed
@@ -76,7 +80,10 @@ run of run r27, with ``--release``; it failed on ir alone, which the row marks
 open. A whole run without the release bars, started at 19:37 in the
 release clone beside four DRC seeds of run r28, was stopped by the kernel
 for memory at 19:43 (the sign-off process itself, at 6.9 GB); it gave no
-verdict and was started again at 20:53 on the idle machine.
+verdict and was started again at 20:53 on the idle machine. It ended at 21:36 in
+SIGNOFF OPEN, 29 checks passed and ir open on the drop row alone (2.2564%
+and 2.2583%), with goals and record passed and the same setup (+4.8 ps),
+hold (+5.4 ps) and power (367.03 mW).
 
 Own checks
 ==========

@@ -32,7 +32,7 @@ Revision c0's routed slice and top are in `runs/nx_slice_c0_routed.png` and
 
 ## Status
 
-Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS** for `signoff/nx_slice.toml` (a0), `signoff/nx_slice_b0.toml` (b0, with its spare cells; revision b1 keeps the b0 slices) and `signoff/nx_slice_c0.toml` (c0, with its power goal of 51.8 mW met at 44.29 mW). Every revision of the top, `signoff/nx_exchange.toml` (a0), `nx_exchange_b0.toml`, `nx_exchange_b1.toml` and `nx_exchange_c0.toml`, passes every check but the static drop, where the command draws each slice's current at one row of nodes; the rows in `signoff/pending` start with 'tool:' and the project's own analysis (`make ir-top ir-check`, 0.87% of 0.63 V for a0, 0.47% for c0) stands in for them. Runs without the release bars end in **SIGNOFF OPEN** for a0, b0 and b1; c0's top, whose drop row was added after its first whole run, was last run under the release bars (run r27), where the open row fails it and every other check passes, with its power goal of 427.0 mW met at 367.03 mW. Revision b1 is made in metal alone: the command's frozen check keeps the b0 top's base layers (every cell and fill cell with its master and place), and no cell is added or moved. Flat timing across both levels meets setup and hold in both modes for each revision, and the port registers of both levels lie within the 30 ps window at SS and FF; the mean clock insertion of 434 ps at SS in a0, b0 and b1 misses the 400 ps planned and is listed, while c0's trees give 379.1 ps. Release 1.2 (files of commit ad14a6f, all four revisions, rebuilt and signed off from a clean checkout in run r27), release 1.1 and release 1.0 are described below.
+Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS** for `signoff/nx_slice.toml` (a0), `signoff/nx_slice_b0.toml` (b0, with its spare cells; revision b1 keeps the b0 slices) and `signoff/nx_slice_c0.toml` (c0, with its power goal of 51.8 mW met at 44.29 mW). Every revision of the top, `signoff/nx_exchange.toml` (a0), `nx_exchange_b0.toml`, `nx_exchange_b1.toml` and `nx_exchange_c0.toml`, passes every check but the static drop, where the command draws each slice's current at one row of nodes; the rows in `signoff/pending` start with 'tool:' and the project's own analysis (`make ir-top ir-check`, 0.87% of 0.63 V for a0, 0.47% for c0) stands in for them. Runs without the release bars end in **SIGNOFF OPEN** for each: a0, b0 and b1 in runs r12, r17 and r18, and c0 in the run of its top recorded in run r26 (commit ad14a6f, with its power goal of 427.0 mW met at 367.03 mW). Revision b1 is made in metal alone: the command's frozen check keeps the b0 top's base layers (every cell and fill cell with its master and place), and no cell is added or moved. Flat timing across both levels meets setup and hold in both modes for each revision, and the port registers of both levels lie within the 30 ps window at SS and FF; the mean clock insertion of 434 ps at SS in a0, b0 and b1 misses the 400 ps planned and is listed, while c0's trees give 379.1 ps. Release 1.2 (files of commit ad14a6f, all four revisions, rebuilt and signed off from a clean checkout in run r27), release 1.1 and release 1.0 are described below.
 
 | Target | Specification | a0 measured | b0 measured | b1 measured | c0 measured | Runs |
 |---|---|---|---|---|---|---|
