@@ -128,7 +128,7 @@ least three aclk cycles. The synchronizer delays the reset by two edges, so a
 shorter pulse can end at the port before the logic behind it has entered
 reset. A master that then starts an access in the first cycle after the pulse
 has it accepted and abandoned two cycles later, with no response. With three
-cycles the ready signals are held low from the second edge until the
+cycles the ready signals are held low from the third edge until the
 synchronized reset releases, and the first access after the reset waits for
 them. At power-up both resets are asserted, and either may later be asserted
 alone.
@@ -137,7 +137,10 @@ The producer and consumer logic of every cluster must be reset with the core
 domain, so that no cluster returns, after a core reset, a credit for a beat
 that it received before it. A credit that still arrives late leaves the port's
 count at twelve and sets the port's bit in CREDIT_ERROR, which software can
-read and clear. Records that the exchange held at the reset are lost and the
+read and clear. Beats can still appear until the core reset acts (*Mooneye-NX
+interface*, Resets); they belong to records that the reset abandons, and a
+cluster discards every beat from the fall of rst_n until then and returns no
+credit for it. Records that the exchange held at the reset are lost and the
 step in progress is abandoned. The producers start a new step after the reset.
 
 Placement and pins
@@ -190,9 +193,9 @@ Flow control
      - eight credits
 
 A cluster must be able to take twelve beats on its port without returning a
-credit. A port runs at one beat per cycle while its cluster returns each
-credit within seven cycles of the beat. A slower return lowers that port's
-rate only.
+credit. A port runs at one beat per cycle while its cluster returns the credit
+of a beat in cycle t no later than cycle t+6. A slower return lowers that
+port's rate only.
 
 Lists and software
 ==================

@@ -327,11 +327,15 @@ ignored. The interface follows these rules.
 
 * awvalid and wvalid may come in either order or together, and a write is
   performed when both its address and its data have been taken.
-* One transaction is served at a time. When a read and a write are both
-  pending in one aclk cycle, the read goes first.
+* One transaction is served at a time. When a read and a write are offered
+  in one aclk cycle and no part of the write has been taken, the read goes
+  first. A write whose address or data has been taken goes before any read
+  that has not been taken.
 * bresp and rresp are 2'b00 (OKAY) or 2'b10 (SLVERR).
-* A write to a read-only or reserved address has no effect and returns OKAY.
-* A write with wstrb other than 4'hF has no effect and returns SLVERR.
+* A write with wstrb 4'hF to a read-only or reserved address has no effect
+  and returns OKAY.
+* A write with wstrb other than 4'hF, to any address, has no effect and
+  returns SLVERR.
 * Every access while the core is in reset returns SLVERR, and a read returns
   data 0.
 
@@ -621,10 +625,12 @@ Bank arbitration
 ----------------
 
 Each list bank has its own arbiter. A register operation on the bank takes it
-first. In revision a0, lanes that request the same bank are granted in
-round-robin order, and a lane that is not granted requests again in the next
-cycle. After a core reset the order starts at lane 0. After each grant it
-starts at the lane after the one granted, in rising lane order with
+first. With no other access in progress, the operation takes its bank in the
+clk cycle that begins at the fifth rising edge of clk after the aclk edge that
+takes the LIST_CTRL write. In revision a0, lanes that request the same bank are
+granted in round-robin order, and a lane that is not granted requests again in
+the next cycle. After a core reset the order starts at lane 0. After each grant
+it starts at the lane after the one granted, in rising lane order with
 wrap-around, and a cycle without a grant, one taken by a register operation
 included, leaves it unchanged.
 
@@ -661,6 +667,8 @@ that has no current record, or else the lowest-numbered open lane. The record
 reaches that lane in the cycle after the read. The lane starts it at once when
 it has no current record or when the last word of its current record is
 granted in that cycle, and otherwise keeps it in its next-record register.
+A lane first requests the bank of a record in the cycle after the later of
+the record's arrival and the grant of the last word of its current record.
 Revision b0 keeps this rule.
 
 The dispatch order sets when records start but never changes the order of
@@ -688,25 +696,30 @@ Requests that meet
      - Decided by the arbiter as in the section Bank arbitration.
    * - A credit return on clu_credit in the cycle of a grant for the same
        port
-     - Both take effect and the count is unchanged.
+     - A clu_credit pulse in cycle t counts in cycle t+1, where it nets with
+       a grant of that cycle for the same port, and a grant can use it from
+       cycle t+2. Both take effect and the count is unchanged.
    * - A credit return on clu_credit in the cycle of a beat on the same
        port
      - The return counts. The beat's credit was reserved at its grant.
    * - A credit return on clu_credit in the cycle in which a dropped word
        returns its credit
-     - Both count.
+     - Both count. A dropped word's credit counts in the cycle before the one
+       in which its beat would have left.
    * - Credit returns that would take a count above twelve
      - The count stays at twelve and CREDIT_ERROR[p] is set.
    * - A rec_credit pulse in the cycle of a grant on the same link
      - Both take effect.
    * - Markers and records in one cycle on different producer ports
      - All are taken. A record taken in the same cycle as another port's
-       marker belongs to the step, even when that marker is the last one.
+       marker belongs to the step.
    * - AXI4-Lite writes and reads of one register
      - Served one at a time in the order the interface takes them, so a read
        after a write returns the written value.
-   * - A read and a write pending together in one aclk cycle
-     - The read goes first.
+   * - A read and a write offered in one aclk cycle
+     - The read goes first when no part of the write has been taken. A write
+       whose address or data has been taken goes before any read that has
+       not been taken.
    * - A write of CORRECTED or UNCORRECTED in the cycle of an increment
      - The count becomes one.
    * - A write of 1 to a CREDIT_ERROR bit in the cycle of a new overrun on
@@ -736,8 +749,11 @@ Resets
 
 rst_n resets the core domain, which is the whole exchange except the AXI4-Lite
 interface. aresetn resets the AXI4-Lite interface only. Either can be asserted
-alone. A reset acts a few cycles after its port falls, once it has passed the
-synchronizer, and the core reset lasts at least 16 clk cycles after the
+alone. A reset acts once it has passed the synchronizer. The core reset acts
+at the sixth rising edge of clk, counted from the first edge that samples
+rst_n low: prod_ready is low after it, and a beat can still come in the cycle
+before it. The AXI4-Lite reset acts at the third rising edge of aclk, counted
+in the same way. The core reset lasts at least 16 clk cycles after the
 synchronized reset releases. Each reset port must be held low for at least
 three cycles of its own clock. No port accepts a transfer while the logic behind
 it is in reset. prod_ready is low in core reset, awready, wready and arready
@@ -761,7 +777,7 @@ are low in AXI4-Lite reset, and a slice ignores its link in reset.
        the reset.
      - no effect
    * - core registers and counters
-     - cleared to their reset values
+     - cleared to 0
      - kept
    * - list memories
      - kept

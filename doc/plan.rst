@@ -159,7 +159,9 @@ the cycles below, which are planned and are measured by the latency run.
      - scatter and cluster port register
 
 The first beat leaves in cycle 10 against the bound of 16, which leaves six
-cycles for stages that closure adds. Each further word of the record follows
+cycles for stages that closure adds. The built slice adds one, the macro
+output register after the list bank read, so the first beat leaves in cycle
+11. Each further word of the record follows
 one cycle after the one before while credits last. The bucket read comes one
 cycle after the write because a read of the address written in the same cycle
 returns the old word.
@@ -224,7 +226,9 @@ whose walk adds to the path. The bench reports that case separately.
 The sustained workload is fixed before any measurement. Destinations are
 uniform over the 64 clusters, counts are uniform from 1 to 32, all eight
 producers are valid in every cycle, and each credit is returned four cycles
-after its beat.
+after its beat. Each slice's lists lie in its first 15 + LANES words, and each
+starts at a pointer uniform over the words from which it fits. The window is
+2,000 cycles that begin 400 cycles after the producers start.
 
 Formats
 =======
@@ -620,7 +624,8 @@ Cluster credits
 ---------------
 
 A cluster port receives at most one beat per cycle, because one lane at a time
-serves a cluster. The cluster credit loop is about nine cycles.
+serves a cluster. The cluster credit loop is ten cycles in the sustained
+workload, in the stages that were built.
 
 .. list-table::
    :header-rows: 1
@@ -630,19 +635,22 @@ serves a cluster. The cluster credit loop is about nine cycles.
    * - 1
      - bank grant, credit reserved
    * - 2
-     - list bank read
+     - list bank read, macro output register
    * - 3
      - SEC-DED correction
    * - 4
-     - cluster port register (beat on the port)
-   * - 5 to 8
+     - scatter, cluster port register
+   * - 5
+     - beat on the port
+   * - 6 to 9
      - cluster, in the sustained workload
-   * - 9
-     - clu_credit register at the slice pin
+   * - 10
+     - clu_credit register at the slice pin; a grant can use the credit in
+       cycle 11
 
 Twelve credits keep a port at full rate on any loop of up to twelve cycles. A
-cluster may therefore take up to seven cycles to return a credit, or closure
-may add up to three stages, before the port slows.
+cluster may therefore return the credit of a beat in cycle t no later than
+cycle t+6 before the port slows.
 
 Throughput
 ----------

@@ -52,13 +52,13 @@ to_ns = "window_end_ns"
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset.u_core_sync.first_stage"]
-reason = "core reset, asserted asynchronously and released through a two-stage synchronizer on clk"
+reason = "core reset, a port asynchronous to clk, asserted and released through a two-stage synchronizer on clk, which must run while rst_n is low"
 
 [[crossing]]
 scheme = "reset"
 from = ["aresetn"]
 to = ["u_reset.u_axi_sync.first_stage"]
-reason = "AXI4-Lite reset, asserted asynchronously and released through a two-stage synchronizer on aclk"
+reason = "AXI4-Lite reset, a port asynchronous to aclk, asserted and released through a two-stage synchronizer on aclk, which must run while aresetn is low"
 
 # AXI4-Lite corners that the register map leaves unused
 [[allow]]

@@ -44,7 +44,7 @@ Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS*
 | ECO room | 90 ps on the bank loop and the register read path | 113.0 ps bank loop, 90.9 ps slice read path, 151.7 ps top read path | 12.6 ps bank loop, 35.9 ps top read path after the ECOs and spares | 11.0 ps top read path (into ID[4]); 26.6 ps flat, aclk to clk | 110.6 ps bank loop, 92.0 ps slice read path, 160.9 ps top read path | r12, r17, r18, r26 |
 | ECO disturbance | cells added and moved: 400 a slice, 200 top; b1 none | n/a | slice 381 (260 added with 36 spare and tie cells, 121 moved, 736 resized, 0 removed), top 144 (144 added with 80 spare and tie cells, none moved, resized or removed) | 0 cells added, moved, resized or removed; 28 nets routed (16 rewired, 12 new) | n/a (a new stepping) | r17, r18 |
 | spare cells | at least 32 (4 flops) a slice, 64 (8 flops) top | n/a | 33 (6 flops) a slice, 72 (8 flops) top | 13 of the top's used | 36 (6 flops) a slice, by the bank arbiters, dispatcher and registers; 96 (8 flops) top, in eight groups along the spine | r17, r18, r26 |
-| sustained throughput | at least 625 per mille | 778 per mille | 776 per mille | 776 per mille | 776 per mille | r12, r17, r18, r25, r26 |
+| sustained throughput, 2,000 cycles from 400 after the producers start | at least 625 per mille | 778 per mille | 776 per mille | 776 per mille | 776 per mille | r12, r17, r18, r25, r26 |
 | record latency | at most 16 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | r12, r17, r18, r25, r26 |
 | barrier latency | at most 22 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | r12, r17, r18, r25, r26 |
 | mutants | 26 of 30 drawn, 14 of 20 in control logic | slice 28 and 20, top 29 and 17 | slice 28 and 20, top 29 and 17 | top 29 and 17; register file alone 28 and 16, 28 and 16, 27 and 20 in three draws | slice 28 and 20, top 28 and 17; changed units alone: slice 27 and 19, top 28 and 17 | r12, r17, r18, r25, r26 |
