@@ -405,8 +405,15 @@ core reset clears the flag, and an AXI4-Lite reset alone keeps it. A write to
 SPARE leaves the flag as it is.
 
 Revision c0 is a new stepping of all layers with the function of revision b1.
-Its ID register reads 0x4E58_0825, with 2 in [7:4], and every other register,
-port and cycle of behaviour is as in revision b1.
+Its ID register reads 0x4E58_0825, with 2 in [7:4]. Every bit of STATUS comes
+from the state of the cycle in which the core serves the read, so a marker
+taken in the same cycle as a record shows with [8] set, and in the cycle of
+step_done STATUS reads 0. Every other register, port and cycle of behaviour is
+as in revision b1. Revisions a0, b0 and b1 keep a fault in which STATUS can
+return a state that the step never was in: the marker bit of a port that takes
+its marker in the cycle in which another port takes a record shows one cycle
+before [8], and a read served in the cycle of step_done of a step with records
+returns 0x0FF.
 
 Every revision answers a register access a fixed number of aclk cycles after
 its handshake. The count runs from the rising edge of aclk at which the

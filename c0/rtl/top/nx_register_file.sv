@@ -11,7 +11,9 @@ module nx_register_file
   output logic [31:0]                         response_data,
   output logic                                core_busy,
   input  logic [PRODUCERS-1:0]                markers_taken,
+  input  logic [PRODUCERS-1:0]                record_accepted,
   input  logic                                record_seen,
+  input  logic                                step_done,
   input  logic                                barrier_waiting,
   input  logic                                step_skipped,
   output logic [SLICES-1:0]                   reg_valid,
@@ -43,6 +45,8 @@ module nx_register_file
   logic                     spare_read;
   logic [7:0]               skipped_count;
   logic                     skipped_flag;
+  logic [PRODUCERS-1:0]     status_markers;
+  logic                     status_record;
 
   // answers from the far slices land in a register first
   always_ff @(posedge clk) begin
@@ -62,10 +66,16 @@ module nx_register_file
   assign window = request_address[9:6] == WINDOW_PAGE;
   assign window_select = SLICES'(1) << request_address[5:3];
 
+  // STATUS from the state of one cycle. The ports flag a record in the cycle after its handshake, as they flag a
+  // marker, and the barrier keeps the flag from the cycle after that. In the cycle of step_done the barrier has
+  // closed the step while the ports clear their marker flags at its end.
+  assign status_markers = markers_taken & ~{PRODUCERS{step_done}};
+  assign status_record = record_seen | (|record_accepted);
+
   always_comb begin
     case (request_address)
       ID_ADDRESS: local_data = {ID_CODE, 8'(SLICES), REVISION, 4'(LANES)};
-      STATUS_ADDRESS: local_data = {22'd0, barrier_waiting, record_seen, markers_taken};
+      STATUS_ADDRESS: local_data = {22'd0, barrier_waiting, status_record, status_markers};
       SPARE_ADDRESS: local_data = {23'd0, skipped_flag, skipped_count};
       default: local_data = '0;
     endcase
