@@ -6,7 +6,9 @@ C0_EQ_SOURCES ?= c0/rtl
 C0_EQ_B1_SOURCES ?= $(BUILD)/b1/src/rtl
 C0_EQ_THREADS ?= $(TOOL_THREADS)
 
-# b1 reads 1 in ID[7:4] and c0 reads 2; the b1 reference has that constant set to 2
+# the two differences that the proofs allow, made on the b1 reference: b1 reads 1 in ID[7:4] and c0 reads 2, and
+# c0 builds STATUS from the state of one cycle (its record flag also from the ports' registered record_accepted,
+# its marker bits cleared in the cycle of step_done)
 C0_EQ_REFERENCE_PATCH := c0/equivalence/reference_revision.patch
 C0_EQ_BANK_REFERENCE := c0/equivalence/bucket_bank_reference.sv
 

@@ -34,7 +34,7 @@ fail() {
 rm -rf $dir
 mkdir -p $dir/b1/in $dir/c0/in $dir/sources || exit 1
 
-# b1 with ID's revision set to c0's, the one difference that the proofs allow
+# b1 with ID's revision set to c0's and c0's STATUS, the differences that the proofs allow
 cp -r $C0_EQ_B1_SOURCES $dir/sources/b1 && cp -r $C0_EQ_SOURCES $dir/sources/c0 && cp -r $C0_EQ_SOURCES $dir/sources/own || exit 1
 patch -d $dir/sources/b1 -p2 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet < $C0_EQ_REFERENCE_PATCH \
   || fail "$C0_EQ_REFERENCE_PATCH does not apply"
