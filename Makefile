@@ -12,6 +12,7 @@ include tools/eco.mk
 include tools/bench_cases.mk
 include tools/macro_clock_check.mk
 include tools/c0_rtl_eq.mk
+include tools/status_check.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
