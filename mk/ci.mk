@@ -45,7 +45,9 @@ test-b1-function: b1-src
 test-b1-register-mutants: b1-src
 	signoff run signoff/nx_exchange_b1_registers.toml --only mutants --out $(CI_OUT)/b1_register_mutants
 
-test-reset-unknowns: reset-unknowns reset-unknowns-case
+# the reset benches of every revision at both levels, with the bad cases of a0 and c0
+test-reset-unknowns: reset-unknowns reset-unknowns-case reset-unknowns-b0 reset-unknowns-b1 reset-unknowns-c0 \
+  reset-unknowns-c0-case
 
 test-slice-flow: slice-place eq-slice check-slice-floorplan check-slice-floorplan-case check-slice-outline-case slice-early \
   scan-shift-slice scan-shift-case
@@ -59,15 +61,18 @@ test-own-checks: targets-cases ir-cases macros-grid-cases
 test-c0-function: c0-src
 	signoff run signoff/nx_exchange_c0.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/c0_function
 
-# c0's grant, dispatch and macro clock checks with their bad cases, and b1's bench cases, which c0's bench shares
+# c0's grant, dispatch, macro clock and STATUS checks with their bad cases, and b1's bench cases, which c0's
+# bench shares
 test-c0-checks: c0-src
-	$(MAKE) c0-grant-check macro-clock-check macro-clock-check-cases b1-bench-cases
+	$(MAKE) c0-grant-check macro-clock-check macro-clock-check-cases b1-bench-cases c0-status-check status-check-a0
 
 # the mutants drawn on the units that c0 changes, at the top and in the slice
 test-c0-unit-mutants: c0-src
 	signoff run signoff/nx_exchange_c0_units.toml --only mutants --out $(CI_OUT)/c0_unit_mutants
 	signoff run signoff/nx_slice_c0_units.toml --only mutants --out $(CI_OUT)/c0_slice_unit_mutants
 
-# c0 to placement at both levels, on a0's pins, with the slice's equivalence, floorplan and early checks
+# c0 to placement at both levels, on a0's pins, with the slice's equivalence, floorplan and early checks, and the
+# reset bench on the slice's synthesized netlist
 test-c0-flow: slice-final top-final
-	$(MAKE) c0-slice-place c0-eq-slice c0-check-slice-floorplan c0-slice-early c0-top-place c0-top-early
+	$(MAKE) c0-slice-place c0-eq-slice c0-check-slice-floorplan c0-slice-early reset-unknowns-c0-gates \
+	  reset-unknowns-c0-gates-case c0-top-place c0-top-early

@@ -9,10 +9,11 @@ SIGNOFF_STATUS := $(BUILD)/signoff_status
   signoff-b1-own signoff-c0-slice signoff-c0-top signoff-c0-own signoff-handoff signoff-summary
 
 SIGNOFF_STEPS := slice_build slice_signoff top_build top_signoff targets ir-top ir-check flat-timing flat-clocks \
-  scan-shift b0_slice_build b0_slice_signoff b0_top_build b0_top_signoff b0_flat-timing b0_flat-clocks b0_scan-shift \
-  b0_eq b0_macros-grid b1_top_build b1_top_signoff b1_flat-timing b1_flat-clocks b1_scan-shift b1_eq b1_macros-grid \
-  layout-digests c0_slice_build c0_slice_signoff c0_top_build c0_top_signoff c0_flat-timing c0_flat-clocks c0_scan-shift \
-  c0_eq c0_rtl-eq c0_ir-top c0_ir-check c0_macros-grid c0_pins handoff_a0 handoff_b0 handoff_b1 handoff_c0
+  scan-shift reset-unknowns b0_slice_build b0_slice_signoff b0_top_build b0_top_signoff b0_flat-timing \
+  b0_flat-clocks b0_scan-shift b0_reset-unknowns b0_eq b0_macros-grid b1_top_build b1_top_signoff b1_flat-timing \
+  b1_flat-clocks b1_scan-shift b1_reset-unknowns b1_eq b1_macros-grid layout-digests c0_slice_build c0_slice_signoff \
+  c0_top_build c0_top_signoff c0_flat-timing c0_flat-clocks c0_scan-shift c0_reset-unknowns c0_unknowns-gates c0_eq \
+  c0_rtl-eq c0_ir-top c0_ir-check c0_macros-grid c0_pins handoff_a0 handoff_b0 handoff_b1 handoff_c0
 
 # a step's make target or command, its log and its status file
 signoff_step = { $(2); } > $(SIGNOFF_STATUS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1)
@@ -40,6 +41,7 @@ signoff-own: signoff-top
 	done
 	$(call signoff_step,scan-shift,$(MAKE) -j1 scan-shift SCAN_SHIFT_SLICE_NETLIST=$(BUILD)/nx_slice/final.v \
 	  SCAN_SHIFT_TOP_NETLIST=$(BUILD)/nx_exchange/final.v)
+	$(call signoff_step,reset-unknowns,$(MAKE) -j1 reset-unknowns)
 
 # SIGNOFF_FLAGS=--release applies the release bars to every run
 SIGNOFF_FLAGS ?=
@@ -65,6 +67,7 @@ signoff-b0-own: signoff-b0-top
 	  $(call signoff_step,b0_$$check,$(MAKE) -j1 $$check $(B0_FLAT)); \
 	done
 	$(call signoff_step,b0_scan-shift,$(MAKE) -j1 scan-shift-b0)
+	$(call signoff_step,b0_reset-unknowns,$(MAKE) -j1 reset-unknowns-b0)
 	$(call signoff_step,b0_eq,$(MAKE) -j1 eq-b0)
 	$(call signoff_step,b0_macros-grid,$(MAKE) -j1 macros-grid-b0)
 
@@ -85,6 +88,7 @@ signoff-b1-own: signoff-b1-top
 	  $(call signoff_step,b1_$$check,$(MAKE) -j1 $$check $(B1_FLAT)); \
 	done
 	$(call signoff_step,b1_scan-shift,$(MAKE) -j1 scan-shift-b1)
+	$(call signoff_step,b1_reset-unknowns,$(MAKE) -j1 reset-unknowns-b1)
 	$(call signoff_step,b1_eq,$(MAKE) -j1 eq-b1)
 	$(call signoff_step,b1_macros-grid,$(MAKE) -j1 macros-grid-b1)
 	$(call signoff_step,layout-digests,$(MAKE) -j1 layout-digests)
@@ -109,6 +113,8 @@ signoff-c0-own: signoff-c0-top
 	  $(call signoff_step,c0_$$check,$(MAKE) -j1 $$check $(C0_SIGNOFF_FLAT)); \
 	done
 	$(call signoff_step,c0_scan-shift,$(MAKE) -j1 c0-scan-shift)
+	$(call signoff_step,c0_reset-unknowns,$(MAKE) -j1 reset-unknowns-c0)
+	$(call signoff_step,c0_unknowns-gates,$(MAKE) -j1 reset-unknowns-c0-gates)
 	$(call signoff_step,c0_eq,$(MAKE) -j1 c0-eq-slice-routed)
 	$(call signoff_step,c0_rtl-eq,$(MAKE) -j1 c0-rtl-eq)
 	$(call signoff_step,c0_ir-top,$(MAKE) -j1 c0-ir-top)
