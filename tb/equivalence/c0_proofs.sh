@@ -38,11 +38,16 @@ copy() {
   fi
 }
 
-# both miters share step_skipped between the copies, as run_proofs.sh does for b0 and b1
+# both miters share step_skipped between the copies, as run_proofs.sh does for b0 and b1, and the ports'
+# record_accepted and step_done, which c0's STATUS also reads, as further free inputs
 miter() {
-  sed 's/\.barrier_waiting(barrier_waiting),/.barrier_waiting(barrier_waiting), .step_skipped(step_skipped),/' \
+  sed -e 's/\.barrier_waiting(barrier_waiting),/.barrier_waiting(barrier_waiting), .step_skipped(step_skipped),/' \
+    -e 's/\.record_seen(record_seen),/.record_seen(record_seen), .record_accepted(record_accepted), .step_done(step_done),/' \
+    -e 's/^\( *\)input\( *\)step_skipped,/&\n\1input  [7:0] record_accepted,\n\1input        step_done,/' \
     $checkout/tb/equivalence/$2_miter.sv > $work/$1/$2_miter.sv
   grep -q '\.step_skipped(step_skipped)' $work/$1/$2_miter.sv
+  test $(grep -c '\.record_accepted(record_accepted), \.step_done(step_done)' $work/$1/$2_miter.sv) = 2
+  grep -q 'input  \[7:0\] record_accepted,' $work/$1/$2_miter.sv
 }
 
 armed() {
@@ -65,7 +70,7 @@ regbus() {
 }
 
 # the armed flag: rst_n stuck at 1 in its reset (default 90), the request inverted in its reset value
-# (default 8), stuck at 1 after the reset (default 104 and 107), stuck at 1 (seed 1 21) and 0 in its
+# (default 9), stuck at 1 after the reset (default 104 and 107), stuck at 1 (seed 1 21) and 0 in its
 # reset (seed 1 102, seed 2 20); the AXI4-Lite side starts no request in a core reset
 armed armed 's/armed <= ~request;/armed <= armed | ~request;/' 'armed <= armed | ~request;' PASS
 armed armed_request 's/armed <= ~request;/armed <= request;/' 'armed <= request;' PASS
@@ -77,7 +82,7 @@ armed armed_zero 's/armed <= ~request;/armed <= 1'"'"'b0;/' "armed <= 1'b0;" PAS
 armed acknowledge '/if (!rst_n) begin/,/end else begin/ s/acknowledge <= 1.b0;/acknowledge <= 1'"'"'b1;/' \
   "acknowledge <= 1'b1;" FAIL
 
-# the register bus: reg_address loaded while the core is busy (default 13) or in every cycle (seed 1 90),
+# the register bus: reg_address loaded while the core is busy (default 14) or in every cycle (seed 1 90),
 # reg_write set to 1 whenever it is not loaded (seed 2 0), and slice 3's answer always in the read data
 # (seed 1 15); regbus_slice_miter.sv gives the assumption
 busy_address='/^      reg_address <= request_address\[2:0\];$/d; s/^    if (~core_busy & window) begin$/    if (1'"'"'b1 \& window) begin\n      reg_address <= request_address[2:0];\n    end\n    if (~core_busy \& window) begin/'
