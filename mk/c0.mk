@@ -68,14 +68,15 @@ C0_SLICE_FLOW = SLICE_DIR=$(C0_SLICE_DIR) SLICE_RTL='$(C0_SLICE_RTL)' \
   SLICE_FINAL_INPUTS='$(SLICE_FINAL_INPUTS) flow/c0/slice_finish.tcl flow/c0/gate_report.tcl' \
   SLICE_EQ_JOB=C0_EQUIVALENCE_JOB SLICE_EQ_TEMPLATE=$(C0_EQUIVALENCE_TEMPLATE)
 
-# the top by its own rules on the c0 slice's views and layout, with a0's pins and the spare cells added after
-# placement
+# the top by its own rules on the c0 slice's views and layout, with a0's pins, the spare cells added after
+# placement and the slices' clock trunk built of strong cells
 C0_TOP_FLOW = TOP_DIR=$(C0_TOP_DIR) TOP_RTL='$(C0_TOP_RTL)' SLICE_VIEWS=$(C0_SLICE_DIR)/views \
   SLICE_GDS=$(C0_SLICE_DIR)/final.gds \
   TOP_SCRIPT_floorplan=flow/c0/top_floorplan.tcl TOP_A0_PINS=$(C0_A0_PINS)/nx_exchange.def \
   TOP_FLOORPLAN_INPUTS='$(TOP_FLOORPLAN_INPUTS) flow/c0/top_floorplan.tcl flow/c0/a0_pins.tcl $(C0_A0_PINS)/nx_exchange.def' \
   TOP_SCRIPT_place=flow/c0/top_place.tcl \
-  TOP_PLACE_INPUTS='$(TOP_PLACE_INPUTS) flow/c0/top_place.tcl flow/c0/spares.tcl eco/procs.tcl'
+  TOP_PLACE_INPUTS='$(TOP_PLACE_INPUTS) flow/c0/top_place.tcl flow/c0/spares.tcl eco/procs.tcl' \
+  TOP_SCRIPT_cts=flow/c0/top_cts.tcl TOP_CTS_INPUTS='$(TOP_CTS_INPUTS) flow/c0/top_cts.tcl'
 
 C0_SLICE_STAGES := synth floorplan place cts route final gds views
 C0_TOP_STAGES := synth floorplan scan place cts route final gds

@@ -38,6 +38,7 @@ export TOP_LEFS TOP_LIBS TOP_SDC TOP_SHIFT_SDC TOP_NETLIST TOP_STAGE_DIR
 top_script = $(or $(TOP_SCRIPT_$(1)),flow/top/$(1).tcl)
 TOP_FLOORPLAN_INPUTS ?= flow/top/libraries.tcl flow/top/settings.tcl flow/top/floorplan.tcl
 TOP_PLACE_INPUTS ?= flow/top/libraries.tcl flow/top/place.tcl flow/top/reports.tcl
+TOP_CTS_INPUTS ?= flow/top/libraries.tcl flow/top/settings.tcl flow/top/cts.tcl flow/top/clocks.tcl flow/top/reports.tcl
 
 # stages from the clock tree on time the fast corner too
 top_layout = TOP_DONT_USE="$(TOP_LAYOUT_DONT_USE)" \
@@ -65,7 +66,7 @@ $(TOP_DIR)/stamps/place.sha: FORCE
 	$(call top_stamp,$(TOP_PLACE_INPUTS) $(TOP_SDC),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/cts.sha: FORCE $(SLICE_FAST_LIB)
-	$(call top_stamp,flow/top/libraries.tcl flow/top/settings.tcl flow/top/cts.tcl flow/top/clocks.tcl flow/top/reports.tcl $(TOP_SDC) $(SLICE_FAST_LIB) $(SLICE_PORT_CLOCK),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
+	$(call top_stamp,$(TOP_CTS_INPUTS) $(TOP_SDC) $(SLICE_FAST_LIB) $(SLICE_PORT_CLOCK),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))
 
 $(TOP_DIR)/stamps/route.sha: FORCE
 	$(call top_stamp,flow/top/libraries.tcl flow/top/settings.tcl flow/top/route.tcl flow/top/clocks.tcl flow/top/reports.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_PORT_CLOCK),$(TOP_LAYOUT_DONT_USE) $(PLATFORM_DIR))

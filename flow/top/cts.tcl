@@ -23,7 +23,11 @@ bounded_clock_tree 30 {} -buf_list $tree_cells -root_buf $tree_root
 slice_trunk $slice_pins $tree_root
 detailed_placement
 estimate_parasitics -placement
-bounded_clock_tree 15 {} -clk_nets slice_clock -buf_list $tree_cells
+# a revision's stage script may name the trunk's cells in trunk_cells before it sources this one
+if {![info exists trunk_cells]} {
+  set trunk_cells $tree_cells
+}
+bounded_clock_tree 15 {} -clk_nets slice_clock -buf_list $trunk_cells
 set_dont_use [get_lib_cells $tree_cells]
 estimate_parasitics -placement
 
