@@ -414,6 +414,28 @@ trees and the parasitics are extracted from the routed layout.
      - 0
      - n/a
      - n/a
+   * - r29
+     - ed4c4bc, 70e9692
+     - top c0 (STATUS from one cycle)
+     - first layout, then the trunk of strong cells; sign-off
+     - +0.2, then +15.7 (SS)
+     - 0
+     - +2.9, then +3.0 (FF)
+     - 0
+     - 0
+     - 22,861, then 22,920 placed (top)
+     - 3,333.1, then 3,341.7 (top cells)
+   * - r30
+     - e3c61a7
+     - both, a0, b0, b1 and c0
+     - four-state reset check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records: r01 (first synthesis by LANES), r02 (first placement of both
 levels), r03 (simulation speed), r04 (mutants and the landing state), r05 (first routed slice and the frozen
@@ -424,5 +446,5 @@ clean checkout), r10 (the top's drop as the sign-off command draws it), r11
 revision a0), r13 (release 1.0, make signoff from a clean checkout), r14
 (sign-off of revision b0), r15 (both revisions under sign-off command 1.6d,
 and the last surviving mutants), r16 (DRC windows of four further seeds), r17 (revision b0 with its spare cells, and the b0 slice's DRC
-seeds), r18 (revision b1, the metal-only change), r19 (the release bars on the b0 and b1 layouts), r20 (release 1.1, make signoff from a clean checkout, and the drop row run again), r21 (proofs of the register bus's survivors in b1's register-file draw), r22 (DRC windows of further seeds on the b0 and b1 tops), r23 (where revision b0's power goes, and the savings expected of revision c0), r24 (revision b1's bench with register response times and late readies), r25 (revision c0's RTL: bench, own checks, mutants and equivalence), r26 (revision c0 through layout and sign-off), r27 (release 1.2, make signoff from a clean checkout of four revisions), r28 (DRC windows of further seeds on the c0 slice and top). ``runs/signoff.csv`` holds
+seeds), r18 (revision b1, the metal-only change), r19 (the release bars on the b0 and b1 layouts), r20 (release 1.1, make signoff from a clean checkout, and the drop row run again), r21 (proofs of the register bus's survivors in b1's register-file draw), r22 (DRC windows of further seeds on the b0 and b1 tops), r23 (where revision b0's power goes, and the savings expected of revision c0), r24 (revision b1's bench with register response times and late readies), r25 (revision c0's RTL: bench, own checks, mutants and equivalence), r26 (revision c0 through layout and sign-off), r27 (release 1.2, make signoff from a clean checkout of four revisions), r28 (DRC windows of further seeds on the c0 slice and top), r29 (c0's STATUS from one cycle: its bench, proofs and draws, and c0's top laid out again and signed off), r30 (the four-state reset check on every revision). ``runs/signoff.csv`` holds
 the figures that the sign-off command writes with ``--record``.

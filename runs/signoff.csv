@@ -63,19 +63,19 @@ nx_exchange_c0,bench_record_latency_cycles,11
 nx_exchange_c0,bench_sustained_permille,776
 nx_exchange_c0,bench_window_end_ns,7573
 nx_exchange_c0,bench_window_start_ns,5795
-nx_exchange_c0,cell_area_um2,3727.11
+nx_exchange_c0,cell_area_um2,3341.69
 nx_exchange_c0,core_area_um2,160316
 nx_exchange_c0,die_area_um2,160324
 nx_exchange_c0,excepted_endpoints,10
 nx_exchange_c0,exceptions,6
-nx_exchange_c0,hold_slack_ns,0.005373
+nx_exchange_c0,hold_slack_ns,0.002954
 nx_exchange_c0,max_delays_ns,0.889
 nx_exchange_c0,period_ns,0.889
-nx_exchange_c0,power_mw,367.028
-nx_exchange_c0,setup_slack_ns,0.004764
-nx_exchange_c0,synth_cells,10483
+nx_exchange_c0,power_mw,366.397
+nx_exchange_c0,setup_slack_ns,0.015683
+nx_exchange_c0,synth_cells,10505
 nx_exchange_c0,timed_endpoints,30089
-nx_exchange_c0,wire_length_um,370244
+nx_exchange_c0,wire_length_um,367730
 nx_slice,bench_barrier_latency_cycles,8
 nx_slice,bench_record_latency_cycles,11
 nx_slice,bench_sustained_permille,778
