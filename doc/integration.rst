@@ -74,8 +74,9 @@ as clock tree paths.
      - 274.0 to 305.4
 
 Revision c0 has trees of its own, built for its gated bank clocks with a
-skew bound of 25 ps, so its insertion is lower (flat clock report of run
-r27, on the sign-off parasitics):
+skew bound of 25 ps and a trunk to the slices of strong cells, so its
+insertion is lower (flat clock report of run r29, on the sign-off
+parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -86,28 +87,28 @@ r27, on the sign-off parasitics):
      - FF mean
      - FF range
    * - clk, slice port registers
-     - 376.0
-     - 353.8 to 394.4
-     - 247.2
-     - 237.2 to 258.1
+     - 387.5
+     - 365.7 to 407.5
+     - 253.5
+     - 241.3 to 268.6
    * - clk, top port registers
-     - 387.3
-     - 376.1 to 399.0
-     - 249.8
-     - 245.6 to 265.0
+     - 387.7
+     - 372.9 to 392.2
+     - 244.5
+     - 238.0 to 251.1
    * - aclk, top port registers
-     - 400.0
-     - 399.1 to 401.0
-     - 236.6
-     - 235.2 to 238.6
+     - 398.4
+     - 397.4 to 399.4
+     - 235.9
+     - 234.1 to 237.7
    * - clk, both levels
-     - 379.1
-     - 353.8 to 399.0
-     - 247.9
-     - 237.2 to 265.0
+     - 387.6
+     - 365.7 to 407.5
+     - 251.1
+     - 238.0 to 268.6
 
 A chip that takes c0 in place of a0, b0 or b1 sees its clock arrive about
-54 ps earlier at SS and 39 ps earlier at FF at the port registers, and must
+46 ps earlier at SS and 36 ps earlier at FF at the port registers, and must
 balance its tree for the revision it carries.
 
 The budgets are given in section Port budgets below and derived in
@@ -347,8 +348,8 @@ they stand where later changes of c0 would need them. Each slice group holds
 nand2_0, _1, nor2_0, _1, inv_0, aoi21_0, oai21_0, mux_0, buf_0, flop_0, _1 and
 tie_0; each top group holds nand2_0, _1, nor2_0, _1, inv_0, aoi21_0, oai21_0,
 mux_0, buf_0, xor2_0, flop_0 and tie_0. The place given is the mean of the
-group's cells in the routed layouts of run r27; no group's cells lie more
-than 10.5 um apart in x or 5.7 um in y.
+group's cells in the routed layouts of run r27 (slice) and run r29 (top); no
+group's cells lie more than 10.5 um apart in x or 5.7 um in y.
 
 .. list-table::
    :header-rows: 1
@@ -372,35 +373,35 @@ than 10.5 um apart in x or 5.7 um in y.
    * - nx_exchange c0
      - producers_north
      - producer ports 0 to 3
-     - 424.61, 171.20
+     - 424.51, 170.05
    * - nx_exchange c0
      - producers_south
      - producer ports 4 to 7
-     - 423.59, 116.48
+     - 423.64, 114.08
    * - nx_exchange c0
      - registers_a
      - register block, read data
-     - 405.52, 151.67
+     - 413.42, 148.75
    * - nx_exchange c0
      - registers_b
      - register block, access sequence and skipped-step count
-     - 415.69, 149.87
+     - 431.77, 150.86
    * - nx_exchange c0
      - barrier
      - barrier
-     - 431.37, 148.03
+     - 430.38, 147.33
    * - nx_exchange c0
      - allocator
      - allocator's arbiters
-     - 435.70, 136.78
+     - 435.57, 142.42
    * - nx_exchange c0
      - links_west
      - crossbar links and credits of slices 0 to 3
-     - 414.23, 145.35
+     - 410.29, 142.11
    * - nx_exchange c0
      - links_east
      - crossbar links and credits of slices 4 to 7
-     - 429.06, 145.62
+     - 431.07, 142.69
 
 The slice's six spare flops join its two scan chains, three each, and the
 top's eight join its three clk chains.
@@ -449,7 +450,7 @@ sustained workload, 552 mW of it in the eight slices (run r12).
 
 Revision c0 keeps a0's grid plan and the slices' feed points, and gates its
 macros' clocks, so a slice draws 44.3 mW on the sustained workload and the
-block 367.0 mW (runs r26 and r27), and the drop falls with the current:
+block 366.4 mW (runs r26 and r29), and the drop falls with the current:
 
 .. list-table::
    :header-rows: 1
@@ -463,12 +464,12 @@ block 367.0 mW (runs r26 and r27), and the drop falls with the current:
      - 3.39 mV, 0.54%
      - the sign-off command on the slice (run r27)
    * - top
-     - 2.94 mV, 0.47%
-     - 2.78 mV, 0.44%
-     - the project's own analysis (``make c0-ir-top c0-ir-check``, run r27)
+     - 4.07 mV, 0.65%
+     - 5.09 mV, 0.81%
+     - the project's own analysis (``make c0-ir-top c0-ir-check``, run r29)
    * - sum
-     - 6.60 mV, 1.05%
-     - 6.17 mV, 0.98%
+     - 7.73 mV, 1.23%
+     - 8.48 mV, 1.35%
      - against 12.6 mV, 2%
 
 The sign-off command reads 2.26% on each rail at c0's top, for the reason
@@ -598,14 +599,14 @@ Revision state
 --------------
 
 Revisions a0, b0 and c0 of the slice are signed off (SIGNOFF PASS, runs r12,
-r17, r26 and r27), and revision b1 keeps the b0 slices. The four revisions of
-the top pass every check of the sign-off command but the static drop, which
+r17, r26, r27 and r29), and revision b1 keeps the b0 slices. The four
+revisions of the top (c0's in run r29) pass every check of the sign-off command but the static drop, which
 stands open for the reason given in section Power; revision b1 passes the
 frozen check of the b0 top's base layers, so it is made in metal alone (run
 r18). Flat timing across both levels meets setup and hold at SS and FF in
 both modes for each revision, and the port registers lie within the 30 ps
 window at both corners. The mean insertion of 434 ps at SS in a0, b0 and b1
-misses the 400 ps planned, while c0's is 379.1 ps; the chip's tree must allow
+misses the 400 ps planned, while c0's is 387.6 ps; the chip's tree must allow
 for the figures in section Clocks for the revision it carries. The views of
 the four revisions are built by ``make handoff``. Revision b0's differ from
 a0's only where the ECOs and the spare cells changed cells and wires, and
