@@ -177,6 +177,35 @@ layouts of this run its highest point lies by the spine tree's root buffer, a
 BUFx24 (5.144 mV in the first). r26's layout was not kept, so where that
 buffer stood there was not compared. The drop stays inside the 1% share.
 
-The sign-off run's DRC item drew 327 of the top's 1,634 windows, clean; the
-windows of run r28's seeds were drawn on the first c0 top, whose layout this
-one replaces.
+DRC windows of the second layout
+--------------------------------
+
+The windows of run r28's seeds were drawn on the first c0 top, whose layout
+this one replaces. On the second layout's GDS, ``signoff run
+signoff/nx_exchange_c0.toml --only drc --seed N`` ran with seeds 1 to 4, each
+into its own folder (``build/drc_seeds/nx_exchange_c0_N``): seeds 1 and 2 from
+05:29 to 05:54, seeds 3 and 4 from 05:56 to 06:33 beside a local run of the
+landing checks. ``scripts/drc_union.py`` counted the windows that the whole
+run and the seeds drew together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - new windows, union
+   * - whole run (r29)
+     - 327, 327
+   * - seed 1
+     - 197, 524
+   * - seed 2
+     - 146, 670
+   * - seed 3
+     - 123, 793
+   * - seed 4
+     - 96, 889
+
+Every draw passed, with no judged marker; the deck's note counts 132,817 to
+137,417 markers a draw in the rules that stock blocks break too, which it
+does not judge. 745 of the top's 1,634 windows have not been checked by the
+deck. Two earlier seeds, started at 04:41 on the first layout's GDS, were
+stopped when that layout was replaced, and gave no verdict.

@@ -32,7 +32,7 @@ Revision c0's routed slice and top are in `runs/nx_slice_c0_routed.png` and
 
 ## Status
 
-Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS** for `signoff/nx_slice.toml` (a0), `signoff/nx_slice_b0.toml` (b0, with its spare cells; revision b1 keeps the b0 slices) and `signoff/nx_slice_c0.toml` (c0, with its power goal of 51.8 mW met at 44.29 mW). Every revision of the top, `signoff/nx_exchange.toml` (a0), `nx_exchange_b0.toml`, `nx_exchange_b1.toml` and `nx_exchange_c0.toml`, passes every check but the static drop, where the command draws each slice's current at one row of nodes; the rows in `signoff/pending` start with 'tool:' and the project's own analysis (`make ir-top ir-check`, 0.87% of 0.63 V for a0, 0.47% for c0) stands in for them. Runs without the release bars end in **SIGNOFF OPEN** for each: a0, b0 and b1 in runs r12, r17 and r18, and c0 in run r29 (its STATUS change, commit ed4c4bc, laid out by the flow of commit 70e9692, with its power goal of 427.0 mW met at 366.40 mW). Revision b1 is made in metal alone: the command's frozen check keeps the b0 top's base layers (every cell and fill cell with its master and place), and no cell is added or moved. Flat timing across both levels meets setup and hold in both modes for each revision, and the port registers of both levels lie within the 30 ps window at SS and FF; the mean clock insertion of 434 ps at SS in a0, b0 and b1 misses the 400 ps planned and is listed, while c0's trees give 387.6 ps. Revisions a0, b0 and b1 keep the STATUS fault that c0 mends (*Mooneye-NX interface*, Top registers). Release 1.2 (files of commit ad14a6f, all four revisions, rebuilt and signed off from a clean checkout in run r27), release 1.1 and release 1.0 are described below; release 1.2's c0 predates the STATUS change.
+Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS** for `signoff/nx_slice.toml` (a0), `signoff/nx_slice_b0.toml` (b0, with its spare cells; revision b1 keeps the b0 slices) and `signoff/nx_slice_c0.toml` (c0, with its power goal of 51.8 mW met at 44.29 mW). Every revision of the top, `signoff/nx_exchange.toml` (a0), `nx_exchange_b0.toml`, `nx_exchange_b1.toml` and `nx_exchange_c0.toml`, passes every check but the static drop, where the command draws each slice's current at one row of nodes; the rows in `signoff/pending` start with 'tool:' and the project's own analysis (`make ir-top ir-check`, 0.87% of 0.63 V for a0, 0.81% for c0) stands in for them. Runs without the release bars end in **SIGNOFF OPEN** for each: a0, b0 and b1 in runs r12, r17 and r18, and c0 in run r29 (its STATUS change, commit ed4c4bc, laid out by the flow of commit 70e9692, with its power goal of 427.0 mW met at 366.40 mW). Revision b1 is made in metal alone: the command's frozen check keeps the b0 top's base layers (every cell and fill cell with its master and place), and no cell is added or moved. Flat timing across both levels meets setup and hold in both modes for each revision, and the port registers of both levels lie within the 30 ps window at SS and FF; the mean clock insertion of 434 ps at SS in a0, b0 and b1 misses the 400 ps planned and is listed, while c0's trees give 387.6 ps. Revisions a0, b0 and b1 keep the STATUS fault that c0 mends (*Mooneye-NX interface*, Top registers). Release 1.2 (files of commit ad14a6f, all four revisions, rebuilt and signed off from a clean checkout in run r27), release 1.1 and release 1.0 are described below; release 1.2's c0 predates the STATUS change.
 
 | Target | Specification | a0 measured | b0 measured | b1 measured | c0 measured | Runs |
 |---|---|---|---|---|---|---|
@@ -56,7 +56,7 @@ Every revision of the slice is signed off: `signoff run` ends in **SIGNOFF PASS*
 | static IR drop, top share | 1% of 0.63 V | 5.50 mV and 5.39 mV: 0.87% and 0.86% of 0.63 V by the own analysis; **3.51% and 3.52%** in the command | a0's grid; **3.52% and 3.53%** in the command | a0's grid; **3.52% and 3.53%** in the command | 4.07 mV and 5.09 mV: 0.65% and 0.81% of 0.63 V by the own analysis, highest by the spine's clock root; **2.26% and 2.26%** in the command | r12, r17, r18, r29 |
 | static IR drop, sum | 2% of 0.63 V (12.6 mV) | 9.54 mV (1.51%) on VDD, 9.08 mV (1.44%) on VSS | as a0 | as a0 | 7.73 mV (1.23%) on VDD, 8.48 mV (1.35%) on VSS | r12, r15, r26, r29 |
 | macros and supply grid | unchanged by an ECO | n/a | as a0 at both levels | as b0 | as a0 in the slice; at the top **two spine VSS straps stop 0.54 um short of the die edges** | r17, r18, r26, r29 |
-| DRC, LVS, routing | clean | clean at both levels; DRC windows of the whole run and further seeds: 112 of 190 slice windows (nine draws), 888 of 1,634 top windows (five draws), no judged marker | clean at both levels; 98 of 190 slice windows (five draws), 792 of 1,634 top windows (four draws), no judged marker | clean; 792 of 1,634 top windows (four draws), no judged marker | clean at both levels; 96 of 190 slice windows (five draws), 327 of 1,634 top windows of the top laid out again (its whole run), no judged marker | r12, r16, r17, r18, r22, r26, r27, r28, r29 |
+| DRC, LVS, routing | clean | clean at both levels; DRC windows of the whole run and further seeds: 112 of 190 slice windows (nine draws), 888 of 1,634 top windows (five draws), no judged marker | clean at both levels; 98 of 190 slice windows (five draws), 792 of 1,634 top windows (four draws), no judged marker | clean; 792 of 1,634 top windows (four draws), no judged marker | clean at both levels; 96 of 190 slice windows (five draws), 889 of 1,634 windows of the top laid out again (five draws), no judged marker | r12, r16, r17, r18, r22, r26, r27, r28, r29 |
 | scan chains | every flop in a chain | 2 x 1,951 a slice; 1,166, 1,167, 1,167 (clk) and 110 (aclk) at the top; shift simulation passes | 1,953 and 1,965 a slice; 1,168, 1,169, 1,179 and 110 at the top; shift simulation passes | as b0; shift simulation passes | 2 x 1,959 a slice; 1,171, 1,172, 1,174 (clk) and 110 (aclk) at the top; shift simulation passes | r12, r17, r18, r26, r29 |
 | equivalence | netlist equal to its RTL | routed slice and top against a0 RTL | ECO netlists with spares against the b0 RTL, both programs | b1 netlist against the b1 RTL, both programs | c0 RTL against b1 RTL (the ID revision and STATUS the edits), routed slice against c0 RTL, and the command's equiv and rtl at both levels | r12, r17, r18, r25, r26, r29 |
 | cells | 23,000 a slice, 17,000 top (estimate) | 14,096 a slice, 10,724 top at synthesis; 17,289 and 26,479 placed | 14,296 a slice, 10,459 top at synthesis; 17,549 and 26,623 placed | 10,530 top at synthesis; 26,623 placed | 13,987 a slice, 10,505 top at synthesis; 17,105 and 22,920 placed | r12, r17, r18, r26, r29 |
@@ -84,13 +84,13 @@ Open items:
 - The sign-off command's static drop at the top (3.51% and 3.52% in a0, 3.52% and 3.53% in b0 and b1, 2.26% and 2.26% in c0) stands in `signoff/pending` with a reason that starts with 'tool:'; the evidence is in run r10, and sign-off command 1.6d reads the same figures in every run since (runs r15, r17, r20, r26), also in the release run of this release (a0 3.5146% and 3.5176%, c0 2.2564% and 2.2583%, run r27) and in the runs of c0's top laid out again (2.2563% and 2.2583%, run r29); the rows of a0, b0 and b1 were not run again with that run.
 - The mean clock insertion at the port registers is 433.4 ps at SS (a0; 433.8 and 433.9 ps in b0 and b1, on a0's trees) against the 400 ps planned (`signoff/pending`, row clock_insertion). Three designed changes took it from 613 ps (run r11); the slices' trunk and their own trees set it. Revision c0's own trees meet it with 387.6 ps, and its top's aclk registers sit at 398.4 ps (run r29).
 - The port-register window is 21.5 ps at SS and 18.2 ps at FF in a0, b0 and b1, and 21.9 ps and 17.5 ps in c0 (run r29), inside the 30 ps bound but above the 15 ps aim.
-- At c0's top, two VSS straps of the spine, at x = 406.2 and 427.8 um, stop 0.54 um short of each die edge and lose the via stacks at their ends, so `make c0-macros-grid` fails on 20 items against a0's grid (runs r26, r27): the grid builder cuts its straps short of the pins that c0 fixes where a0 has them before the grid is built. The slices' feed points and the drop figures are unchanged.
+- At c0's top, two VSS straps of the spine, at x = 406.2 and 427.8 um, stop 0.54 um short of each die edge and lose the via stacks at their ends, so `make c0-macros-grid` fails on 20 items against a0's grid (runs r26, r27, r29): the grid builder cuts its straps short of the pins that c0 fixes where a0 has them before the grid is built. The slices' feed points and the drop figures are unchanged.
 - c0's top meets hold with 3.0 ps at FF in the command, on trace inputs into the slices, and 5.5 ps flat, against a0's 6.2 ps; its setup is 15.7 ps (the command) and 7.8 ps flat, against a0's 10.9 and 20.7 ps (run r29).
 - c0's top's own drop is 5.09 mV (0.81% of 0.63 V) on VSS, highest by the spine's clock root, inside its 1% share but above the 2.78 mV of c0's first layout (runs r26, r29).
 - Revisions a0, b0 and b1 are frozen and keep the STATUS fault that c0 mends: a marker bit shows a cycle before [8] when a record and a marker are taken in one cycle, and a read in the cycle of step_done of a step with records returns 0x0FF. c0's STATUS bench (`make c0-status-check`) sweeps one pair of ports (a record on port 3, a marker on port 2) and a step with one record, and accepts any true state of the seven cycles in which a read can be served, so a stale state up to six cycles old would pass (run r29).
 - The four-state reset check (run r30) runs on the RTL of every revision and on c0's synthesized slice only. At RTL an unknown clock-gate enable does not show, and an if statement drops an unknown, as for a lane's active flag, which only the netlist run refuses; a0, b0, b1 and c0's top are not run at gate level. On c0's routed slice netlist, run once by hand, the bench fails on scan_out alone, which the last flop of a chain drives without reset; no routed netlist is part of the check. The benches hold every input idle for 50 cycles after reset.
-- The DRC deck runs on a sample of windows. The whole runs and further seeds (`--only drc --seed N`, counted by `scripts/drc_union.py`) covered 112 of the a0 slice's 190 windows, 98 of the b0 slice's, 96 of the c0 slice's, 888 of the a0 top's 1,634, 792 each of the b0 and b1 tops' and 327 of the c0 top laid out again, all clean (runs r16, r17, r22, r28, r29). The other windows have not been checked by the deck. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
-- ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 12.6 ps left in b0 with its spares (14.1 ps without them in run r14, 113.0 ps in a0). ECO 2 leaves 35.9 ps on the top's register read path, and b1 11.0 ps on the path into ID[4], each from the ECO scripts' own timing on extracted wires (flat timing on the sign-off parasitics reads 26.6 ps there). A further change on that path would need a faster gate than the spares hold. Revision c0 restores the room (110.6 ps and 160.9 ps, run r26).
+- The DRC deck runs on a sample of windows. The whole runs and further seeds (`--only drc --seed N`, counted by `scripts/drc_union.py`) covered 112 of the a0 slice's 190 windows, 98 of the b0 slice's, 96 of the c0 slice's, 888 of the a0 top's 1,634, 792 each of the b0 and b1 tops' and 889 of the c0 top laid out again, all clean (runs r16, r17, r22, r28, r29). The other windows have not been checked by the deck. The SRAM macros have no layout in the kit, so LVS takes them as their LEF pins.
+- ECO 1 spends more than the 90 ps kept for it: the bank arbitration loop has 12.6 ps left in b0 with its spares (14.1 ps without them in run r14, 113.0 ps in a0). ECO 2 leaves 35.9 ps on the top's register read path, and b1 11.0 ps on the path into ID[4], each from the ECO scripts' own timing on extracted wires (flat timing on the sign-off parasitics reads 26.6 ps there). A further change on that path would need a faster gate than the spares hold. Revision c0 restores the room (110.6 ps on the bank loop, run r26, and 180.3 ps on the top's read path, run r29).
 - A survivor of c0's slice draw with seed 1 that no check kills and no proof settles: lane 4's scan_en inverted, which opens the lane's clock gates in every cycle (#29). The bench passes with it in the workload, stall and credits runs (run r25); the next-record register then loads the bucket's read word in every cycle, which would show only where a lane holds a next record while the word changes, and no run was found that does so.
 - The proof of c0's RTL against b1's ends without an answer (INCONCLUSIVE) at the slice level on its bad input, a list gate opened only for walking lanes, since the macro models' contents power up free; that bad input is caught by the macro clock check (case c0_list_gate_no_register) and the bank-level proof shows a gate fault as a difference (run r25).
 - The register access response times that the interface states were measured by simulation of the bench runs (run r24), not proved.
@@ -274,7 +274,7 @@ The protocol models need rumur (Debian package). Only `SIGNOFF PASS` from
 | `rtl/` | SystemVerilog of revision a0: the slice (`rtl/slice`), the top (`rtl/top`), wrappers (`rtl/common`) and own macro models (`rtl/macros`) |
 | `c0/` | revision c0: its RTL (`c0/rtl`), its bench patch (`c0/tb`) and the reference edit of its proof against b1 (`c0/equivalence`) |
 | `eco/` | revision b0: RTL and bench patches (`eco/rtl`, `eco/tb`) and the ECO scripts of both levels, spare cells included; revision b1: RTL and bench patches (`eco/b1`) and the metal-only script of the top (`eco/top_b1.tcl`) |
-| `tb/` | self-checking top-level testbench, reference model, grant check and mutant proofs |
+| `tb/` | self-checking top-level testbench, reference model, grant, dispatch and macro clock checks, c0's STATUS bench and mutant proofs |
 | `model/` | Murphi models of the messages and of the slice pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, placement, clock tree, routing and view scripts by level, and c0's own stages and settings (`flow/c0`) |
