@@ -209,3 +209,18 @@ Every draw passed, with no judged marker; the deck's note counts 132,817 to
 does not judge. 745 of the top's 1,634 windows have not been checked by the
 deck. Two earlier seeds, started at 04:41 on the first layout's GDS, were
 stopped when that layout was replaced, and gave no verdict.
+
+Rebuilt from a clean clone
+--------------------------
+
+A fresh clone of commit 31eef91, whose layout files are those of commit
+70e9692, built c0's slice (four threads, in the landing checks' c0 flow part)
+and top (``make c0-top-gds TOOL_THREADS=6``). Its final DEF and netlist of
+both levels equal this run's byte for byte (sha256):
+
+.. code-block:: text
+
+   3784d15da26c41fc0761c53dcda88a117ca67938a40aebdf12e46e4dad312d34  build/c0/nx_slice/final.def
+   5d9035d2de67e513dc03751295d58c1bbdaf7fb8bea721af5e09408889553260  build/c0/nx_slice/final.v
+   ab42e5f6ae814c948b45347695797a98737a2279c91423aa4bd3f6fabd649ea2  build/c0/nx_exchange/final.def
+   61161cf71387434b5833dcdcdfddf43f7ae98c693d86c741fe4b023e38c3b1a5  build/c0/nx_exchange/final.v
